@@ -1,0 +1,65 @@
+# Layout settings for srlu
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+HOOKS := $(FLOW_DIR)/hooks
+
+export DESIGN_NAME = srlu
+export DESIGN_NICKNAME = srlu
+export PLATFORM = asap7
+
+# Design
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/srlu_func.sdc
+
+# Leave scan_en free in the constraints, so that repair also sees the shift paths
+export SCAN_ENABLE_FREE = 1
+
+# Seven-layer technology
+# The platform assigns these without ?=, so they must be overrides to win.
+TECH_DIR ?= $(PROJECT_DIR)/build/tech
+override export TECH_LEF = $(TECH_DIR)/asap7_tech_7m.lef
+override export MAKE_TRACKS = $(TECH_DIR)/make_tracks.tcl
+override export SET_RC_TCL = $(TECH_DIR)/setRC.tcl
+override export KLAYOUT_TECH_FILE = $(TECH_DIR)/asap7_7m.lyt
+
+# Libraries and corner
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Outline
+# Cells after scan plus macros fill 46% of the core, and the die is 3.5:1.
+# Core origin and size are whole sites (0.054 um) and rows (0.27 um).
+export CORE_AREA = 1.080 1.080 475.200 135.000
+export DIE_AREA = 0 0 476.280 136.080
+
+# Floorplan
+export FOOTPRINT_TCL = $(HOOKS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+
+# Taps
+export TAPCELL_TCL = $(HOOKS)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Power grid
+export PDN_TCL = $(HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(HOOKS)/grid_report.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed_checks.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

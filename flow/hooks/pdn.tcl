@@ -1,0 +1,38 @@
+# Power grid
+
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rail grid
+# The rails join the M7 straps through via stacks. Straps of 0.544 um block
+# at most 12 tracks, and VDD and VSS straps alternate at 3.52 um, so a pair
+# takes 24 of every 110 tracks.
+define_pdn_grid -name rails -voltage_domains CORE -pins M7
+add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid rails -layer M7 -width 0.544 -spacing 2.976 -pitch 7.04 -offset 1.0
+add_pdn_connect -grid rails -layers {M1 M2}
+add_pdn_connect -grid rails -layers {M2 M7}
+
+# M6 mesh
+# Each M6 strap lies centred on a rail of its own net and is only 0.288 um
+# wide, because a wider one would cover the other net's via stacks on the
+# next rail. The mesh is a grid of its own, since M6 runs parallel to the
+# rails and cannot join them directly. Pairs repeat every 4.86 um (nine
+# rails), which takes at most 16 of every 76 tracks.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M6 -width 0.288 -spacing 2.142 -pitch 4.86 -offset 1.08
+
+# Space the V6 cuts to 0.078 um, or they break the deck's V6 spacing.
+add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Macro grid
+# M5 straps over each macro join its M4 supply pins to the M6 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo {1.0 0.54 1.0 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
