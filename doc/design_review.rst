@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked from the specification and the plan alone. Each finding below
+comes with a case that fails under the plan as it stood. The plan was fixed as
+the table states, and the last column names the test or run that covers the
+case. Bench runs are named by their ``+test`` plusarg.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Load A of a warp gathers over nine uncached map words and takes all
+       eight miss table entries. Load B of the same warp waits on those
+       entries, which are freed only when B has replayed once, but B cannot
+       replay while A is parked, and A needs an entry for its ninth word. The
+       miss table deadlocks.
+     - serious
+     - A lookup pass is ready as soon as what it waits for has arrived,
+       whatever the warp's order. The order rule gates only the issue to the
+       L1.
+     - Bench run ``test=review`` (gather pair), which must complete. The
+       pipeline model with the miss table smaller than a warp's words. Not yet
+       run on the RTL.
+   * - 2
+     - A load is held in C0 while its first pass covers only some of its
+       words, and the next load of the same warp, already in C1, reaches C6
+       first. The hold decision also crossed the block three times in one
+       cycle (about 990 to 1,060 ps against 937.5 ps), and a two-pass hit
+       took 10 cycles.
+     - serious
+     - No recirculation in C1 and C2. Uncovered lanes stay unresolved and
+       replay through the queue. The hit path is a single-pass load, and
+       ``hit_latency_cycles`` is measured on those.
+     - Bench run ``test=review`` (two loads of one warp, the first touching
+       two words in one bank). Placed timing of C1 and C2. Not yet run on the
+       RTL or placed.
+   * - 3
+     - A fill into way 1 overwrites way 0, because the bank macros have no
+       write mask. Reusing the row read at lookup would undo a later
+       invalidate.
+     - serious
+     - A fill reads the set and writes it back with one way replaced, in two
+       adjacent cycles with no lookup in that bank. A single-word invalidate
+       does the same on the tags.
+     - Bench run ``test=review`` (way fill beside a hot word). Not yet run on
+       the RTL.
+   * - 4
+     - Four back-to-back warps that miss on one word all pass C3 before the
+       first allocation at C6 is visible, and four L2 fetches go out for one
+       word.
+     - serious
+     - The miss table is compared again at C6 for allocation, against the
+       entries allocated in the cycles before as well.
+     - Bench run ``test=review`` (back-to-back misses to one word), and the
+       bench's check of one fetch per word in flight in every run. Not yet
+       run on the RTL.
+   * - 5
+     - If a picked load stops counting as parked, a younger load of its warp
+       issues first. If it counts until C6, the warp drains one load every
+       8 cycles.
+     - serious
+     - A picked entry stays in the queue until its load leaves C6 for the L1.
+       New loads of a warp park while any of its loads is in the queue. An
+       issue pass is ready once every older entry of its warp has been picked,
+       and at C6 a load issues only as its warp's oldest entry.
+     - The bench's per-warp order check on every L1 request and writeback, in
+       every run. The pipeline model. Not yet run on the RTL.
+   * - 6
+     - Lane 0 hits on the first pass and lane 1 resolves on the replay, but
+       only lane 1 goes to the L1. The return merge then writes lane 0 back as
+       resident with data that was never fetched.
+     - serious
+     - Each replay queue entry keeps a 32-bit resident mask, which is joined
+       with the pass's resident lanes in the L1 request.
+     - Bench run ``test=review`` (one lane hitting and one missing in one
+       load), with the L1 mask and the written-back data checked. Not yet run
+       on the RTL.
+   * - 7
+     - An invalidate misses a word that a filled miss table entry still holds.
+       The held copy keeps matching lookups and sends an unmapped tile to the
+       L1 as resident.
+     - serious
+     - An invalidate that matches an outstanding or filled entry turns it back
+       into a fetch that keeps its waiters. A fill for an entry invalidated
+       meanwhile is not installed.
+     - Bench run ``test=invalidates`` (before the fill, between fill and
+       replay, ``INVAL_ALL``, a hot word and an entry waiting on the MMU). The
+       message model. Not yet run on the RTL.
+   * - 8
+     - A reset of the MMU side of the inbound FIFO at pointer 5 lets the core
+       see eleven entries in an eight-entry FIFO, and the mirror case sends
+       stale fault records. ``mmu_rx`` could also accept packets while the
+       core was in reset.
+     - serious
+     - Each reset also reaches the other domain, either reset empties both
+       sides of both queues, and nothing is read or accepted until both sides
+       leave reset. An MMU reset alone resolves the lanes that wait on the MMU
+       as fault.
+     - Bench runs ``test=core_reset`` and ``test=mmu_reset``, each with a
+       transfer waiting on every port as the reset ends. The sign-off
+       crossings check. Not yet run on the RTL.
+   * - 9
+     - After a core reset alone, a ticket and a miss table entry are reused,
+       and the L1 return, fill or MMU reply to a request made before the reset
+       is taken for the new one.
+     - serious
+     - A generation bit toggles at every core reset alone and travels in
+       ``l1req_tag`` (now 29 bits), ``l2req_id`` bit 3 and each fault record.
+       Responses of the old generation are dropped.
+     - Bench run ``test=core_reset``, which resets the core while the L1, the
+       L2 and the MMU all owe a response and delivers them after the reset.
+       The message model. Not yet run on the RTL.
+   * - 10
+     - A ticket is held for 12 cycles plus the L1's latency, so 64 tickets
+       give full return bandwidth only while the L1 answers within 52 cycles.
+     - minor
+     - The interface specification states the bound as a condition on the L1,
+       and the bench's L1 model keeps to it.
+     - ``return_gbps`` in bench run ``test=workload``, which prints the L1
+       model's latency. Not yet run on the RTL.
+   * - 11
+     - The inner address SRAMs cannot sit under their lanes, and the status
+       table does not fit a 25 um band unrotated.
+     - minor
+     - The tags of two banks stack in one 84 um column to shorten the bank
+       span. The floorplan states the order, offsets and orientations, and the
+       status table sits unrotated in the macro band.
+     - The floorplan picture and the floorplan check in CI. Not yet run on
+       the real netlist.
+   * - 12
+     - The plan's reason for registered ready and valid was wrong, because the
+       request-to-writeback pair leaves 159.5 ps.
+     - minor
+     - The rule stands, because the L1 return to L1 request pair leaves
+       19.5 ps and the L1 return to writeback pair 64.5 ps. The figures were
+       corrected.
+     - Port timing at the slow corner in the first placed run. Not yet run.
+
+Recomputed without a fault
+--------------------------
+
+The review also recomputed the pin counts, the macro area, the outline, the
+return bandwidth, the 3-cycle return path and the port budgets, and found no
+fault. It reached no conclusion on the IR drop or the grid track use, for want
+of a power figure.
+
+Since then the plan has derived the grid's track share (21.8% on M6 and on
+M7), and the south edge's pin count was corrected from 2,684 to 2,686, because
+finding 9 widened the L1 tag by one bit on each of ``l1req_tag`` and
+``l1ret_tag``. The IR drop and the measured track share stay open until the
+first routed run.

@@ -1,0 +1,792 @@
+Interface specification
+=======================
+
+The sparse-residency load unit (``srlu``) takes a warp's load from the address
+stage, decides for each of the 32 lanes whether its 64 KB tile is resident,
+sends the load to the L1 once, and writes back the L1's data with a 2-bit
+status per lane. It fetches residency-map words from the L2 and reports absent
+map pages to the MMU. This page gives what you can see at the ports, and it is
+the reference for the testbench and the reference model.
+
+Every interface is valid/ready. All ports are on ``core_clk`` except the MMU
+link, which is on ``mmu_clk``. The two clocks are asynchronous to each other.
+
+Handshake
+---------
+
+A transfer takes place at a rising edge of the interface's clock at which both
+valid and ready are high. The unit keeps each valid that it drives, and the
+payload with it, stable from the cycle it rises until the transfer, and it never
+waits for ready before raising valid. Its neighbours must do the same on the
+inputs. The one exception is a reset, which drops the valids (see `Resets`_).
+A ready driven by the unit can rise and fall without a transfer (for example
+``req_ready`` falls when no ticket is free), and it never depends on the valid
+of the same cycle.
+
+All valids and readies that leave the unit come from registers, and no
+combinational path runs from an input port to an output port. Data outputs carry
+no meaning while their valid is low, so your testbench must not check them then.
+
+Ports
+-----
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 937.5 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``mmu_clk``
+     - in
+     - 1
+     -
+     - MMU link clock, 1,250 ps, asynchronous to ``core_clk``
+   * - ``mmu_rst_n``
+     - in
+     - 1
+     - async
+     - MMU domain reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs, bit k heads chain k
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs, bit k ends chain k
+
+Request in
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``req_valid``
+     - in
+     - 1
+     - core
+     - A load is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - core
+     - The unit can take a load (a ticket is free and the unit is out of reset)
+   * - ``req_addr``
+     - in
+     - 1536
+     - core
+     - 48-bit virtual address of each lane, lane i at bits 48i+47 to 48i
+   * - ``req_mask``
+     - in
+     - 32
+     - core
+     - Lane i is active when bit i is set. An empty mask is allowed.
+   * - ``req_warp``
+     - in
+     - 6
+     - core
+     - Warp ID
+   * - ``req_dest``
+     - in
+     - 16
+     - core
+     - Destination tag, returned unchanged in ``wb_dest``
+
+Writeback out
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``wb_valid``
+     - out
+     - 1
+     - core
+     - A finished load is offered
+   * - ``wb_ready``
+     - in
+     - 1
+     - core
+     - The shader core takes it
+   * - ``wb_data``
+     - out
+     - 1024
+     - core
+     - 32-bit data of each lane, lane i at bits 32i+31 to 32i. Zero unless the
+       lane's status is 00.
+   * - ``wb_status``
+     - out
+     - 64
+     - core
+     - Status code of each lane, lane i at bits 2i+1 to 2i
+   * - ``wb_warp``
+     - out
+     - 6
+     - core
+     - The load's ``req_warp``
+   * - ``wb_dest``
+     - out
+     - 16
+     - core
+     - The load's ``req_dest``
+
+L1 request out
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``l1req_valid``
+     - out
+     - 1
+     - core
+     - A load is offered to the L1
+   * - ``l1req_ready``
+     - in
+     - 1
+     - core
+     - The L1 takes it
+   * - ``l1req_addr``
+     - out
+     - 1536
+     - core
+     - Lane addresses, packed as in ``req_addr``. Equal to the load's
+       ``req_addr`` on the lanes in ``l1req_mask``, unspecified elsewhere.
+   * - ``l1req_mask``
+     - out
+     - 32
+     - core
+     - Lanes to be read, which are the lanes of status 00 and no others. Can be empty.
+   * - ``l1req_tag``
+     - out
+     - 29
+     - core
+     - Tag that the L1 returns unchanged (see `L1 tag`_)
+
+L1 return in
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``l1ret_valid``
+     - in
+     - 1
+     - core
+     - The L1 returns a load
+   * - ``l1ret_ready``
+     - out
+     - 1
+     - core
+     - The unit takes it
+   * - ``l1ret_data``
+     - in
+     - 1024
+     - core
+     - Lane data, packed as in ``wb_data``. Ignored on lanes outside the mask.
+   * - ``l1ret_mask``
+     - in
+     - 32
+     - core
+     - Must equal the request's ``l1req_mask``
+   * - ``l1ret_tag``
+     - in
+     - 29
+     - core
+     - Must equal the request's ``l1req_tag``
+
+L2 map port
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``l2req_valid``
+     - out
+     - 1
+     - core
+     - A map word fetch is offered
+   * - ``l2req_ready``
+     - in
+     - 1
+     - core
+     - The L2 takes it
+   * - ``l2req_addr``
+     - out
+     - 40
+     - core
+     - Byte address of the map word (see `Map word fetch`_)
+   * - ``l2req_id``
+     - out
+     - 4
+     - core
+     - Request ID, bit 3 the generation, bits 2 to 0 the miss table entry
+   * - ``l2fill_valid``
+     - in
+     - 1
+     - core
+     - The L2 answers a fetch
+   * - ``l2fill_ready``
+     - out
+     - 1
+     - core
+     - The unit takes the answer
+   * - ``l2fill_data``
+     - in
+     - 64
+     - core
+     - The map word, bit t set when tile t is resident. Ignored when
+       ``l2fill_absent`` is set.
+   * - ``l2fill_id``
+     - in
+     - 4
+     - core
+     - Must equal the ``l2req_id`` of the fetch it answers
+   * - ``l2fill_absent``
+     - in
+     - 1
+     - core
+     - The page that holds the map word is not present
+
+MMU link
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``mmu_tx_valid``
+     - out
+     - 1
+     - mmu
+     - A packet to the MMU is offered
+   * - ``mmu_tx_ready``
+     - in
+     - 1
+     - mmu
+     - The MMU takes it
+   * - ``mmu_tx_data``
+     - out
+     - 64
+     - mmu
+     - Packet (see `MMU link packets`_)
+   * - ``mmu_rx_valid``
+     - in
+     - 1
+     - mmu
+     - The MMU offers a packet
+   * - ``mmu_rx_ready``
+     - out
+     - 1
+     - mmu
+     - The unit takes it
+   * - ``mmu_rx_data``
+     - in
+     - 64
+     - mmu
+     - Packet
+
+Field layouts
+-------------
+
+Lane address
+~~~~~~~~~~~~
+
+One residency-map word covers 64 tiles of 64 KB, one bit a tile. A lane address
+A[47:0] splits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits
+     - Use
+   * - Word index W
+     - A[47:22]
+     - Names the map word (26 bits)
+   * - Tile bit
+     - A[21:16]
+     - Bit of the map word that covers the lane's tile
+   * - Bank
+     - A[23:22] (W[1:0])
+     - Residency cache bank
+   * - Set
+     - A[31:24] (W[9:2])
+     - Set within the bank
+   * - Cache tag
+     - A[47:32] (W[25:10])
+     - Compared with the bank's tag SRAM
+
+A[15:0] does not affect the residency decision.
+
+L1 tag
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits
+     - Meaning
+   * - Generation
+     - [28]
+     - Toggles at each core reset alone (see `Resets`_)
+   * - Ticket
+     - [27:22]
+     - The load's ticket, a row of the status table
+   * - Warp
+     - [21:16]
+     - The load's ``req_warp``
+   * - Destination
+     - [15:0]
+     - The load's ``req_dest``
+
+The L1 must treat the tag as opaque. Your testbench must not predict the ticket
+that a load gets.
+
+Status codes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Lane data in ``wb_data``
+   * - 00
+     - resident
+     - The L1's data for the lane
+   * - 01
+     - nonresident
+     - Zero. The tile bit is clear.
+   * - 10
+     - fault
+     - Zero. The map page could not be made present.
+   * - 11
+     - inactive
+     - Zero. The lane's ``req_mask`` bit is clear.
+
+A lane of status 00 whose ``l1ret_mask`` bit is clear is also written back as
+zero, although the L1 must not return such a mask.
+
+MMU link packets
+----------------
+
+A packet is 64 bits with the opcode in bits 63 to 60. Bits not listed are
+zero in packets that the unit sends and are ignored in packets that it receives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 66
+
+   * - Opcode
+     - Packet
+     - Direction
+     - Fields
+   * - 1
+     - ``SET_BASE``
+     - to unit
+     - [39:0] map base, the byte address in the L2 of map word 0
+   * - 2
+     - ``SET_ENABLE``
+     - to unit
+     - [0] map enable
+   * - 3
+     - ``INVAL_WORD``
+     - to unit
+     - [25:0] word index W
+   * - 4
+     - ``INVAL_ALL``
+     - to unit
+     - No fields
+   * - 5
+     - ``FAULT_REPLY``
+     - to unit
+     - [59] generation, [58:56] miss table entry, [0] 1 for error and 0 for
+       retry
+   * - 8
+     - ``FAULT_RECORD``
+     - to MMU
+     - [59] generation, [58:56] miss table entry, [25:0] word index W
+
+The unit accepts packets with any other opcode and drops them. It takes the
+packets that it receives in the order in which they arrive.
+
+Registers
+---------
+
+The unit has two programmer-visible registers, and no bus reaches them. They
+are written only by packets on the MMU link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 18 50
+
+   * - Register
+     - Width
+     - Reset
+     - Written by
+     - Effect
+   * - Map base
+     - 40
+     - 0
+     - ``SET_BASE``
+     - Byte address in the L2 of map word 0
+   * - Map enable
+     - 1
+     - 0
+     - ``SET_ENABLE``
+     - When 0, all active lanes resolve as resident (00) without a lookup
+       and without L2 traffic
+
+Both registers are reset by the core reset. After a core reset alone the MMU
+must send them again. ``SET_BASE`` does not invalidate cached map words, so the
+MMU must follow a change of base with ``INVAL_ALL``.
+
+A packet's effect is visible to all loads whose request handshake comes 64
+``core_clk`` cycles or more after the packet's ``mmu_rx`` handshake. The order
+between a packet and loads accepted earlier is free. Each lane of such a load
+resolves either as it would before the packet or as it would after it.
+
+Normal operation
+----------------
+
+Resolving lanes
+~~~~~~~~~~~~~~~
+
+With the map enabled, each active lane resolves from bit A[21:16] of map word
+W: 00 when the bit is set and 01 when it is clear. A lane whose map page is
+absent, and whose ``FAULT_REPLY`` is error, resolves as 10. Inactive lanes
+resolve as 11 whatever the map holds. With the map disabled, active lanes
+resolve as 00.
+
+Every accepted load goes to the L1 exactly once, even when no lane is
+resident, so that its writeback keeps the warp's order. ``l1req_mask`` holds
+the lanes of status 00 and no others. The writeback carries the status of all
+32 lanes, the L1's data on lanes of status 00 and zero on all other lanes, and the
+load's warp and destination.
+
+Order
+~~~~~
+
+Loads of one warp leave on ``l1req`` and on ``wb`` in the order of their
+request handshakes. The order between loads of different warps is free on both
+ports, and a load that misses can be passed by younger loads of other warps.
+
+Map word fetch
+~~~~~~~~~~~~~~
+
+The unit caches 2,048 map words. A word that it does not hold takes one of
+eight miss table entries, and the entry sends one fetch to the L2 at
+
+  ``l2req_addr`` = (map base + 8 W) mod 2\ :sup:`40`
+
+with ``l2req_id`` = {generation, entry}. All lanes of all loads that need the
+word while the entry is in use wait on the same entry. At most one fetch is
+outstanding for each word and for each ``l2req_id``. When the fill arrives the
+word is installed in the cache and the waiting lanes are replayed. A waiting
+load counts as replayed once its replay pass has left C6 after the fill, and
+the entry is freed when each load that waited on it has been replayed.
+
+Fills and invalidates reach the banks in the order in which the miss table
+accepted them. ``l2fill_ready`` stays low while an earlier bank update is still
+pending.
+
+When the miss table is full, a lane that needs a new entry stays unresolved and
+is retried. This changes only the latency.
+
+Absent map pages
+~~~~~~~~~~~~~~~~
+
+A fill with ``l2fill_absent`` set sends a ``FAULT_RECORD`` for its entry to the
+MMU, and the lanes that wait on the entry go on waiting. A ``FAULT_REPLY`` of
+retry makes the entry fetch the word again. A reply of error makes each lane
+that waits on the entry, or that looks the word up while the entry is held,
+resolve as 10. A reply is dropped when its generation is not the current one
+or its entry is not waiting for a reply.
+
+Latency and throughput
+----------------------
+
+A latency is the number of ``core_clk`` rising edges from the first handshake
+to the second, so a handshake at edge n followed by one at edge n + 8 is
+8 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 54 18
+
+   * - Figure
+     - Measured from, to, and when
+     - Limit
+   * - ``hit_latency_cycles``
+     - Request handshake to L1 request handshake, on loads whose lanes all
+       resolve in one pass, with ``l1req_ready`` held high
+     - at most 8
+   * - ``return_latency_cycles``
+     - L1 return handshake to writeback handshake, with ``wb_ready`` held high
+     - at most 4
+   * - ``hit_warps_per_cycle``
+     - Request handshakes per cycle, sustained, under the condition below
+     - at least 1
+   * - ``return_gbps``
+     - 128 bytes per writeback handshake, sustained, at the core period
+     - at least 136
+
+A load resolves in one pass when its active lanes touch at most
+``LOOKUP_SLOTS`` distinct map words (4 in this design), each in a different
+bank, all held in the cache, and no fill or invalidate uses those banks at the
+time. The sustained figures also need the L1 to answer within 52 cycles and
+``wb_ready`` and ``l1req_ready`` to stay high. A load whose lanes touch two
+words in one bank, or more than ``LOOKUP_SLOTS`` words, is not a hit. It is
+correct, but it parks and replays its uncovered lanes.
+
+Requests that meet
+------------------
+
+This table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, your testbench must accept either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two lanes of one load on one map word
+     - The word is looked up once in one slot and fetched at most once. Both
+       lanes take their status from the same word.
+   * - Two loads on one map word that misses
+     - One miss table entry and one L2 fetch serve both. Neither load's status
+       depends on which arrived first.
+   * - A fill and a lookup on one bank
+     - The fill takes the bank for two cycles (read the set, write it back
+       with one way replaced). Lookups in that bank get no slot then and are
+       replayed. The status is the same either way.
+   * - An invalidate and a lookup on one bank
+     - An ``INVAL_WORD`` takes the bank for two cycles on its tag SRAM, and
+       lookups in that bank are replayed as for a fill. The order is free for
+       loads accepted less than 64 cycles after the packet's handshake (see
+       `Registers`_). Later loads do not see the old word.
+   * - An invalidate and an outstanding fetch of the word
+     - The fill of that fetch is not installed and not used. The entry sends
+       a new fetch after the old fill has arrived, and its waiting lanes
+       resolve from the new fill.
+   * - An invalidate and a filled miss table entry
+     - The entry goes back to fetching and keeps its waiting lanes, which
+       resolve from the new fill.
+   * - An invalidate and a fill of one word
+     - They reach the bank in the order in which the miss table accepted
+       them. The fill of a fetch sent before the invalidate is dropped, and
+       the fill of the fetch sent after it is installed.
+   * - An invalidate and an entry waiting for a ``FAULT_REPLY``
+     - The entry is not changed, and the reply decides. A retry fetches the
+       map word as it is then, and an error resolves the entry's lanes as
+       10.
+   * - An invalidate and an entry in error
+     - The entry is not changed, and its lanes resolve as 10.
+   * - ``INVAL_ALL``
+     - Every cached word is dropped at once, and each miss table entry is
+       treated as for ``INVAL_WORD`` on its own word.
+   * - ``SET_ENABLE`` and loads in flight
+     - Free per lane for loads accepted less than 64 cycles after the packet's
+       handshake.
+   * - A park write and a replay read on the address SRAMs
+     - The park write goes first and the replay waits one cycle. Only the
+       latency changes.
+   * - Ticket reuse
+     - A ticket is freed at the writeback handshake and can go to a load
+       accepted in the next cycle. The old load's L1 return has already
+       arrived, and the two cannot be confused.
+   * - Two loads of one warp
+     - The younger load never reaches the L1 or the writeback port before the
+       older one, even when the younger resolves first.
+   * - Loads of different warps
+     - Free order on ``l1req`` and ``wb``.
+   * - Two fills, or two replies, for different entries
+     - Free order. Each is matched by its ID or entry.
+
+Conditions on the neighbours
+----------------------------
+
+The unit is correct only when its neighbours keep to these rules. The
+testbench's models must keep to them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Neighbour
+     - Rule
+   * - L1
+     - Accepts a request whose mask is empty, and returns it.
+   * - L1
+     - Returns each request exactly once, with ``l1ret_mask`` and ``l1ret_tag``
+       equal to the request's.
+   * - L1
+     - Returns the requests of one warp (tag bits 21 to 16) in the order in
+       which it accepted them. Requests of different warps can return in any
+       order.
+   * - L1
+     - For full bandwidth, makes the return handshake within 52 cycles of the
+       request handshake. A slower L1 lowers throughput, not correctness.
+       The plan derives the bound from the 64 tickets.
+   * - L2
+     - Answers each fetch with exactly one fill that carries the fetch's
+       ``l2req_id``. Fills can return in any order.
+   * - MMU
+     - Answers each ``FAULT_RECORD`` with exactly one ``FAULT_REPLY`` carrying
+       its generation and entry. After an MMU domain reset it sends no reply
+       to a record received before that reset.
+   * - Clocks
+     - Both clocks run during reset and while the other domain is in reset.
+   * - Resets
+     - Power-on asserts both resets together. A reset is held low for at least
+       8 cycles of each clock.
+   * - Resets
+     - Both resets are low together only when no neighbour has a response
+       outstanding to the unit, as at power-on.
+   * - Resets
+     - The generation bit covers one core reset. After a core reset alone,
+       all responses to requests made before it must have reached the unit
+       before the next core reset alone is asserted.
+   * - Scan
+     - ``scan_en`` is held low outside the shift mode.
+
+Resets
+------
+
+Each reset is synchronized in its own domain and also reaches the other
+domain. A port counts as being in reset while either domain is in reset. In
+that state all readies and valids that the unit drives are low, so no port
+accepts or offers a transfer while the logic behind it is in reset.
+
+Entering and leaving reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outputs follow a reset pin after a short delay, because the reset is
+synchronized first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Rule
+   * - Either reset pin falls
+     - Within 6 cycles of each port's clock, all valids and readies that the
+       unit drives are low, and known even when the simulation started from
+       unknown state. A transfer in that window is either not made or
+       has the outcome that the reset gives to a transfer made just before
+       it.
+   * - Both pins high again
+     - ``mmu_rx_ready`` and the core domain's readies rise only once both
+       domains are out of reset, within 100 ``core_clk`` cycles. The first
+       transfer on each port after that is handled normally.
+
+Power-on
+~~~~~~~~
+
+Power-on asserts both resets. The generation bit is cleared while both domains
+are in reset. Tickets, the miss table, the cache, both two-clock queues and the
+registers start empty or at their reset values.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset with ``mmu_rst_n`` held high has this outcome:
+
+- Loads accepted before it are lost and are not written back. All tickets
+  become free.
+- The miss table and the residency cache are emptied, map base and map
+  enable return to 0, and an invalidate not yet completed is dropped.
+- Fault records not yet sent and packets received but not yet taken are
+  discarded, because both two-clock queues are emptied.
+- The generation bit toggles. L1 returns, fills and ``FAULT_REPLY`` packets
+  that carry the old generation are accepted and dropped, so that a response
+  to a request made before the reset is not taken for a new one.
+
+MMU reset alone
+~~~~~~~~~~~~~~~
+
+An MMU reset with ``core_rst_n`` held high has this outcome:
+
+- Fault records not yet sent and packets still in the inbound queue are
+  discarded. A packet that the core has already taken keeps its effect, and an
+  invalidate that was waiting for the miss table still completes.
+- Each miss table entry of an absent page, whose fault record is queued or
+  already sent, goes to error, and its lanes resolve as 10.
+- All ports pause while the MMU domain is in reset. No load is lost, and
+  each load accepted before the reset is written back once. A
+  writeback that was offered when the reset came is offered again after it.
+- Map base and map enable keep their values.
+- The generation bit does not change.
+
+Scan
+----
+
+In the shift mode the tester drives ``core_clk`` and ``mmu_clk`` together at
+10 ns, holds ``scan_en`` high and both resets high. There are 16 chains from
+``scan_in[k]`` to ``scan_out[k]``. Chain lengths are set by scan insertion and
+are given in the plan.

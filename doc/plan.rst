@@ -1,0 +1,698 @@
+Hirundo-SRL plan
+================
+
+The sparse-residency load unit (``srlu``) sits in each shader core's load path,
+between the address stage and the L1 data cache, one unit to a core of a 96-core
+GPU. It takes a warp's load of 32 lanes, finds which lanes touch resident 64 KB
+tiles, sends those lanes to the L1 and parks the lanes that it cannot yet
+decide. On the way back it zeroes the data of each lane that is not resident
+and writes a 2-bit status for each lane. What you see at the ports and
+registers is specified in the interface specification.
+
+The block is built flat, as one level named ``srlu``, on ASAP7 with the metal
+stack cut from nine layers to seven. The module hierarchy is kept for placement
+guidance and debug, but no partition is hardened. A partition would add boundary
+budgets, a second share of the IR-drop limit and abstract views, and nothing in
+the block is repeated often enough to pay for them.
+
+Function
+--------
+
+A residency-map word holds one bit for each of 64 tiles of 64 KB and maps
+4 MB. Four two-way banks of 256 sets hold 2,048 words, which covers 8 GB
+of virtual address space. The word index is split into bank, set and tag as the
+interface specification gives under Lane address.
+
+Every accepted load takes one of 64 tickets and keeps it until its writeback.
+The ticket names the load's row in the status table, in the six address SRAMs
+and in the replay queue.
+
+A pass of a load through the coalescer covers at most ``LOOKUP_SLOTS`` distinct
+map words, at most one in each bank, taken in lane order. The parameter is
+planned at 4 and may be set from 2 to 4 after the first synthesis. Lanes that a
+pass leaves uncovered stay unresolved, and the load parks in the replay queue
+with them. Nothing recirculates in the front end, and the coalescer does not wait
+on the bank compare.
+
+A load parks in the replay queue when any lane is unresolved or when its warp
+already has a load there. An entry keeps its age from its first park until its
+load leaves for the L1. It is ready for a lookup pass when it has unresolved
+lanes and what it waits for has arrived, whatever its warp's other loads are
+doing. It is ready for its issue pass when all its lanes are resolved and all
+older entries of its warp have been picked. A load goes to the L1 only as the
+oldest entry of its warp still in the queue, and otherwise parks again. Lanes
+resolved earlier keep their status in the status table, and each entry keeps a
+32-bit mask of its resident lanes for the final L1 request.
+
+A map word that misses takes one of eight miss table entries, which sends one
+L2 fetch. The table is compared at C3 for lookups and again at C6 for
+allocation, so that loads in C4 to C6 join an entry allocated after their own
+C3. A fill is written into its bank and also held in the entry until each load
+waiting on it has been replayed once. Lookups compare against the miss table as
+well, so that a replayed lane cannot miss again on a word evicted in between.
+Because the bank SRAMs have no write mask, a fill reads the set and writes it back
+with one way replaced in two adjacent cycles, and the bank takes no lookup in
+those two cycles. A single-word invalidate does the same on the tag SRAM. Valid
+bits are kept in 2,048 flip-flops, so that a core reset or ``INVAL_ALL`` clears
+them in one cycle. A fill of a word that the set already holds replaces it in
+place. Otherwise an invalid way is replaced first, and else the way named by
+the bank's toggle bit, which flips at each eviction. Only one fill or
+invalidate works on the banks at a time.
+
+The fault path, the invalidate rules and the reset rules are given in the
+interface specification. They were model-checked in two Murphi models before
+the replay queue and miss table RTL was written. The models' notes (Protocol
+models) give their sizes, the rules that their counterexamples fixed, and what
+each model leaves out.
+
+Pipeline
+--------
+
+The hit path may take at most 8 cycles from the request handshake to the L1
+request handshake, and the plan's stage table uses all 8. Work may move between
+stages, but no stage may be added. The bench measures the figure
+(``hit_latency_cycles``) on single-pass loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Stage
+     - Work
+     - Unit
+   * - C0
+     - Request register and skid, ticket, replay injection
+     - ``request_port``
+   * - C1
+     - For each bank, the first unresolved active lane whose word falls in it
+     - ``coalescer``
+   * - C2
+     - All lanes compared with the chosen words, up to ``LOOKUP_SLOTS`` slots
+       granted, uncovered lanes marked, set index sent to the bank SRAMs
+     - ``coalescer``, ``bank_crossbar``
+   * - C3
+     - Tag and data read (218 ps), tag compare, way select, miss table compare
+     - ``residency_bank``, ``miss_table``
+   * - C4
+     - Bank words and hits driven along the long axis to the lane groups
+     - ``bank_crossbar``
+   * - C5
+     - Each lane takes its slot's word and tile bit
+     - ``lane_select``
+   * - C6
+     - Lane status, order check, issue or park, status table write, miss table
+       compare and allocation
+     - ``resolve``, ``replay_queue``
+   * - C7
+     - L1 request register and skid
+     - ``l1_request_port``
+
+C1 to C6 never stall. When C7 cannot take a load, the load parks with all its
+lanes resolved and is picked again for its issue pass.
+
+The return path (``return_merge``) registers the L1 return (R0), reads the
+status table row named by the ticket and zeroes each lane whose status is not
+00 (R1), and registers the writeback (R2). It takes 3 cycles against the limit
+of 4.
+
+The replay pick (``replay_queue``) works from ready bits registered the cycle
+before. An age matrix of 64 entries picks the oldest ready entry and clears its
+ready bit in the same cycle (P0). The address SRAMs are read at the picked row
+(P1), and the replay enters C1 while C0 holds (P2). The address SRAMs have one
+port. A park write at C6 takes it, and the pick waits a cycle. The pick loop
+is estimated at about 730 ps at the slow corner, which leaves about 180 ps of
+the 909.5 ps that remain after the setup uncertainty. It is the tightest loop
+in the design.
+
+Derived rates
+~~~~~~~~~~~~~
+
+The core period of 937.5 ps is the LPDDR5X-8533 transfer rate over eight
+(8,533 MT/s / 8 = 1,066.7 MHz), which also meets 1.066 GHz.
+
+One writeback of 1,024 bits (128 B) per cycle gives 128 B x 1.0667 GHz =
+136.5 GB/s against the required 136 GB/s, a margin of 0.4%. The return path
+must therefore take one return per cycle.
+
+A ticket is held for 8 cycles up to the L1 request handshake, for the L1's
+latency L, for 3 cycles from the L1 return to the writeback handshake and for
+1 cycle to return to the free list. At one load per cycle, 12 + L tickets are in
+use. With 64 tickets, full rate holds for L up to 52 cycles. Beyond that the
+rate falls to 64 / (12 + L) loads per cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 6 14 28
+
+   * - Function
+     - Kit macro
+     - Count
+     - Size (um)
+     - Ports and clocks
+   * - Residency data, one per bank (two ways of 64 bits)
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - 1RW, core
+   * - Residency tags, one per bank (two ways of 16 bits)
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 1RW, core
+   * - Replay lane addresses (SRAM k holds bits 256k+255 to 256k)
+     - ``fakeram7_64x256``
+     - 6
+     - 33.25 x 46.8
+     - 1RW, core
+   * - Lane status table
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - 1R1W, core
+   * - Fault record queue to the MMU
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - write core, read mmu
+
+Six address SRAMs of 64 x 256 bits hold 64 loads of 32 lanes x 48 bits
+(1,536 bits a row). The status table holds 32 lanes x 2 bits for each ticket.
+The macros cover 4 x 1,404.5 + 4 x 702.2 + 6 x 1,556.1 + 2 x 234.1 =
+18,232 um².
+
+Each macro is reached through a wrapper (``sram_256x128``, ``sram_256x64``,
+``sram_64x256``, ``regfile_64x64``), as are the clock gates (``clock_gate``, on
+ICGx1) and the synchronizers (``synchronizer``, ``reset_synchronizer``). The
+kit ships no usable simulation model for ``fakeram7_64x256`` or the register
+file. The project keeps its own in ``models/``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Clocks
+   * - ``core_clk``
+     - 937.5 ps
+     - 28 ps
+     - Everything except the MMU link
+   * - ``mmu_clk``
+     - 1,250 ps
+     - 35 ps
+     - The MMU link, the read side of the fault record queue and the write
+       side of the inbound packet FIFO
+   * - Shift
+     - 10 ns
+     - 35 ps
+     - Both clock ports, driven together by the tester
+
+Hold uncertainty is 8 ps on all clocks. The two functional clocks are
+asynchronous to each other. Inbound packets cross in an eight-entry flop FIFO
+with Gray-coded pointers, and fault records in the ``fakeregfile_64x64`` queue,
+also with Gray-coded pointers. All other crossings go through
+``synchronizer``.
+
+Each reset is synchronized in its own domain and then used synchronously,
+because ASAP7's scan flops have no asynchronous reset. Each reset also reaches
+the other domain through a ``reset_synchronizer``, and either reset empties both
+sides of both queues. The core neither reads the inbound FIFO nor raises
+``mmu_rx_ready`` until both sides have left reset, so that the queue pointers
+are not reset apart. Datapath registers that a valid bit qualifies have no
+reset. The outcome of each reset alone is given in the interface specification
+under Resets.
+
+Stage registers are clock gated by their valid and stall conditions through
+``clock_gate``, whose test enable is ``scan_en``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Corners
+     - Setup at SS, 0.63 V, 100 C. Hold at SS and at FF (0.77 V, 0 C).
+   * - Modes
+     - ``func`` and ``shift``
+   * - Hit path, request in to L1 request out
+     - At most 8 cycles
+   * - Return path, L1 data in to writeback out
+     - At most 4 cycles
+   * - Hit throughput
+     - One warp per cycle under the hit condition
+   * - Return bandwidth
+     - At least 136 GB/s
+   * - Replay pick
+     - One cycle, from wakeups registered the cycle before
+   * - Utilization at the start
+     - 46%, and the outline is frozen at RTL freeze
+   * - SLVT share
+     - At most 25% of instances, LVT unrestricted
+   * - Static IR drop
+     - At most 3% on each rail
+   * - Grid track use
+     - At most 30% of the M6 tracks and 30% of the M7 tracks, from the routed
+       database
+   * - Scan
+     - 16 chains, lengths within 5% of each other, full scan
+   * - Signal layers
+     - M1 to M7
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are input and output delays against the mean clock arrival at the
+port registers. The last column is what is left for the path inside the block
+after the budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 18
+
+   * - Interface
+     - Clock
+     - Budget
+     - Left inside
+   * - Request in
+     - core
+     - 375 ps
+     - 534.5 ps
+   * - Writeback out
+     - core
+     - 375 ps
+     - 534.5 ps
+   * - L1 request out
+     - core
+     - 420 ps
+     - 489.5 ps
+   * - L1 return in
+     - core
+     - 470 ps
+     - 439.5 ps
+   * - L2 map port, each way
+     - core
+     - 515 ps
+     - 394.5 ps
+   * - MMU link, each way
+     - mmu
+     - 625 ps
+     - 590 ps
+
+A combinational path from an input to an output would have to fit in what two
+budgets leave. That is 19.5 ps from the L1 return to the L1 request
+(937.5 - 470 - 420 - 28), 64.5 ps from the L1 return to the writeback and less
+than nothing across the L2 port. All valids and readies that leave the block are
+therefore registered, and each input interface that can be stalled has one skid
+register.
+
+Technology
+----------
+
+The seven-layer technology is derived at build time by a script that only
+removes M8, M9, V7 and V8 from the installed kit's technology LEF, tracks, RC
+settings and layer map. The kit's DRC and LVS decks therefore still apply.
+Signals and supply use M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - Use
+   * - M1
+     - vertical
+     - 0.036
+     - Cells, followpin rails
+   * - M2
+     - horizontal
+     - 7 tracks a row
+     - Followpin rails, local routing
+   * - M3
+     - vertical
+     - 0.036
+     - Local routing
+   * - M4
+     - horizontal
+     - 0.048
+     - Macro pins, east and west pins, bank broadcast
+   * - M5
+     - vertical
+     - 0.048
+     - North and south pins, crossing wires, straps over macros
+   * - M6
+     - horizontal
+     - 0.064
+     - Grid straps, bank broadcast
+   * - M7
+     - vertical
+     - 0.064
+     - Grid straps, feed points, crossing wires
+
+Wires cross the macros on M5 to M7, because the macros block M1 to M4 only.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized so that the cells after scan insertion and the macros fill
+46% of it, at an aspect ratio of 3.5:1. With an estimate of about
+11,000 um² of cells, the area is (11,000 + 18,232) / 0.46 = 63,548 um², and a
+core of that area is sqrt(63,548 x 3.5) = 471.6 um long and 471.6 / 3.5 =
+134.7 um high. The cell area is an estimate until the first synthesis gives the
+real figure. The outline is then recomputed by the same rule and frozen at RTL
+freeze.
+
+The floorplan rounds the outline to whole sites (0.054 um) and rows (0.27 um)
+and keeps 3.5:1 on the die. The die is 476.28 x 136.08 um, and the core
+is 474.12 x 133.92 um with its lower-left corner at (1.08, 1.08). That core
+holds 63,494 um², of which the estimated cells and macros fill 46.0%.
+
+Bands
+~~~~~
+
+The datapath is sliced by lane along the long axis. Lane i's request,
+writeback, L1 request and L1 return bits sit in the same slice of
+474.12 / 32 = 14.8 um on both long edges, with lane 0 at the west end. The core
+has three horizontal bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Band
+     - Height
+     - Contents
+   * - North
+     - 24.5 um
+     - Request port, coalescer, writeback register
+   * - Middle
+     - 85 um
+     - The 16 macros, the bank compare logic in the channels, the replay
+       queue, resolve, miss table and MMU side
+   * - South
+     - 24.5 um
+     - Lane select, L1 request register, return merge
+
+Macros
+~~~~~~
+
+The four banks sit at the centre of the long axis. The tag macros of two banks
+stack in one 84 um column, as tall as a data macro, so that four data macros
+and two tag columns make 6 x 16.72 = 100.3 um of macros in the bank span. Each
+data macro and its bank's tag macro face one channel with their pin edges, and
+the bank's compare logic is placed in that channel. Because the macro pins are
+on M4 along one vertical edge, a macro is only mirrored (R0 puts the pins on
+the west edge and MY on the east edge) and not turned by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 10 38
+
+   * - West to east
+     - Macro
+     - Orient
+     - Gap to the next
+   * - End column (miss table logic)
+     -
+     -
+     - 21.6 um, what the order leaves, half at each end
+   * - Address SRAM 0
+     - ``fakeram7_64x256``
+     - R0
+     - 2 um, back to back
+   * - Address SRAM 1
+     - ``fakeram7_64x256``
+     - MY
+     - 16.2 um channel
+   * - Address SRAM 2
+     - ``fakeram7_64x256``
+     - R0
+     - 2 um
+   * - Bank 0 data
+     - ``fakeram_256x128``
+     - MY
+     - 16.2 um channel, bank 0
+   * - Tags, bank 0 above and bank 1 below
+     - ``fakeram_256x64`` x 2
+     - R0 above, MY below
+     - 16.2 um channel, bank 1
+   * - Bank 1 data
+     - ``fakeram_256x128``
+     - R0
+     - 26 um centre gap, with the status table
+   * - Bank 2 data
+     - ``fakeram_256x128``
+     - MY
+     - 16.2 um channel, bank 2
+   * - Tags, bank 2 above and bank 3 below
+     - ``fakeram_256x64`` x 2
+     - R0 above, MY below
+     - 16.2 um channel, bank 3
+   * - Bank 3 data
+     - ``fakeram_256x128``
+     - R0
+     - 2 um
+   * - Address SRAM 3
+     - ``fakeram7_64x256``
+     - MY
+     - 16.2 um channel
+   * - Address SRAM 4
+     - ``fakeram7_64x256``
+     - R0
+     - 2 um
+   * - Address SRAM 5, fault queue below it
+     - ``fakeram7_64x256``, ``fakeregfile_64x64``
+     - MY
+     - 21.6 um end column (MMU link)
+
+The bank span is 100.3 um of macros and 90.8 um of channels, 191.1 um in all.
+A channel that pins face is 16.2 um wide, so that its rows stay longer than
+14 um inside the 1 um row halos, because shorter rows beside a macro get no
+tap. The status table stands unrotated at the south edge of the macro band in
+the centre gap, near the ``l1ret_tag`` pins. It is 28 um high, which is why it
+cannot sit in a port band. The fault queue stands under address SRAM 5 at the
+east end, by the MMU pins.
+
+SRAM k stores lanes 16k/3 to 16(k+1)/3, whose centre lies (16k + 8) / 3 slices
+from the west end of the core. Address SRAMs 0 and 5 sit over their lanes, 1
+and 4 about 45 um from them and 2 and 3 about 75 um. The replay read has a whole
+cycle (P1) for that distance.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 10 10 22
+
+   * - Edge
+     - Signals
+     - Pins
+     - Layer
+     - Length used
+   * - North
+     - Request in, writeback out, and ``core_clk``, ``core_rst_n`` and
+       ``scan_en`` at the centre
+     - 2,707
+     - M5
+     - 259.9 of 474.1 um
+   * - South
+     - L1 request out, L1 return in
+     - 2,686
+     - M5
+     - 257.9 of 474.1 um
+   * - West
+     - L2 map port, ``scan_in``
+     - 133
+     - M4
+     - 12.8 of 133.9 um
+   * - East
+     - MMU link, ``mmu_clk``, ``mmu_rst_n``, ``scan_out``
+     - 150
+     - M4
+     - 14.4 of 133.9 um
+
+A pin takes two tracks, which is 0.096 um on both M4 and M5. On the north edge
+a lane slice carries 48 address bits, 1 mask bit, 32 data bits and 2 status
+bits, which is 83 pins or 8.0 um of its 14.8 um. The south edge needs 82 pins a
+slice. The warp, destination, tag and handshake pins fill the free ends of the
+slices next to the centre. The end pins are centred on the macro band. The
+south edge has two pins more than first counted, because the L1 tag grew to
+29 bits when the generation bit was added.
+
+Routing margins
+~~~~~~~~~~~~~~~
+
+The request and return buses cross the short dimension. Over the macros only
+M5 and M7 run north to south. A lane slice has 14.8 / 0.048 = 308 M5 tracks,
+less the straps over the macros, and 14.8 / 0.064 = 231 M7 tracks, of which the
+grid leaves 78%. That is about 490 tracks before the M5 straps. The lane's
+crossing wires (48 address bits south, 32 data and 2 status bits north, and the
+mask) take about 83 of them, or 17%.
+
+The bank broadcast at C4 runs east to west on M4 and M6 and is the main
+routing risk, because the grid shares M6. It carries, for each of the
+``LOOKUP_SLOTS`` slots, the 64-bit word and its hit state, about 4 x 67 = 268
+wires. Over the macro band M6 has 85 / 0.064 = 1,328 tracks, of which the grid
+leaves about 79%, or 1,050. The broadcast takes about 26% of them. These
+shares are estimates from these wire counts, and the global router's congestion
+map at the first placement replaces them.
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+Followpin rails on M1 and M2 join vertical straps on M7 through via stacks.
+Horizontal straps on M6 form a mesh of their own, joined to M7 only, because
+M6 runs parallel to the rails. M5 straps over each macro join its M4 supply
+pins to M6. The feed points land on M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 24 40
+
+   * - Layer
+     - Direction
+     - Strap width
+     - Pitch of a VDD and VSS pair
+     - Tracks the straps take, at most
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 4.86 um (nine rails)
+     - 16 in 75.9 tracks, 21.1%
+   * - M7
+     - vertical
+     - 0.544 um
+     - 7.04 um (110 tracks)
+     - 24 in 110 tracks, 21.8%
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.4 um, over macros only
+     - not limited
+
+A track counts as used by the grid when a minimum-width wire on it would
+overlap a strap or come closer to it than the wide-metal spacing of 0.072 um.
+A strap of width w therefore takes a band of w + 2 x (0.072 + 0.016) um. For
+the 0.544 um M7 strap (the widest entry of the kit's width table) that band is
+0.72 um and holds at most 12 tracks of 0.064 um, and a pair takes 24. For the
+0.288 um M6 strap the band is 0.464 um and holds at most 8 tracks, and a pair
+takes 16. Both layers stay more than 8 points below the limit of 30%. Each M6
+strap lies centred on a rail of its own net and is kept to 0.288 um, because a
+wider strap would cover the other net's via stacks on the next rail. The grid
+report after the power grid step counts the share from the database by this
+rule. On the floorplan it gives 20.0% of the M7 tracks and 22.4% of the M6
+tracks, where the M6 figure also counts the pads of the via stacks. The same
+count on the routed database is the figure that stands with the sign-off
+result, and it is open until the first routed run.
+
+In die coordinates the VSS straps on M7 lie at x = 2.080 + 7.04k um and the VDD
+straps at x = 5.600 + 7.04k um. On M6 the VSS straps lie at y = 2.16 + 4.86k um
+and the VDD straps at y = 4.59 + 4.86k um.
+
+The V6 cuts between M6 and M7 are spaced at 0.078 um, because the default via
+arrays break the deck's V6 spacing.
+
+Feed points
+~~~~~~~~~~~
+
+The design assumes bumps at a 50 um pitch for each rail, in rows 50 um apart,
+and in each row VDD and VSS alternate at 25 um. With W and H the core's
+length and height, and coordinates relative to the core's lower-left corner,
+the bumps lie as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - W/2 + 50k, for each whole k that falls inside the core
+     - H/2 - 50, H/2, H/2 + 50
+   * - VSS
+     - W/2 + 25 + 50k, for each whole k that falls inside the core
+     - H/2 - 50, H/2, H/2 + 50
+
+For the core of 474.12 x 133.92 um that gives 27 VDD bumps at x = 37.06,
+87.06, ..., 437.06 and 30 VSS bumps at x = 12.06, 62.06, ..., 462.06, all in the
+rows y = 16.96, 66.96 and 116.96. A bump pad is taken as 16 um wide. Each
+bump feeds its rail's M7 straps whose centre lies within 8 um of the bump's x,
+at the bump's y. At 7.04 um between straps of one rail that is two or three
+straps a bump. The sign-off configuration lists these points in die
+coordinates for the frozen outline.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% on each rail. At the slow corner's 0.63 V that is 18.9 mV, and
+both rails are held to it. Note that the sign-off command computes the drop at
+the typical corner's power and supply (0.70 V, where 3% is 21 mV) unless its
+configuration names another corner. The estimated macro powers add up to
+4 x 2.0 + 4 x 1.2 + 6 x 1.6 + 2 x 0.8 = 24.0 mW. The power of the cells comes
+from the bench's workload on the routed netlist, and the drop is open until the
+first routed run.
+
+The kit's RC settings give about 0.40 ohm per square on M7 and 0.38 on M6. With
+one strap of each rail in each pair pitch, each rail's grid acts as a sheet of
+about 0.40 x 7.04 / 0.544 = 5.2 ohm per square along M7 and
+0.38 x 4.86 / 0.288 = 6.4 along M6. Each of the 27 VDD bumps carries about
+1/27 of the block's current.
+
+Clock tree
+----------
+
+The ``core_clk`` pin is at the centre of the north edge. The tree runs a trunk
+along the long axis in each port band and drops through the channels between
+the macros. The SRAM clock pins hang on the register tree, not on a separate
+macro tree, to avoid clocking the macros ahead of their flops. The port
+registers on all four edges must lie within sign-off's window around the mean
+clock arrival, 5% of the period (46.9 ps on ``core_clk``). ``mmu_clk`` has a
+small tree of its own at the east end.
+
+Scan
+----
+
+Scan flops replace all flip-flops after the floorplan, and 16 chains are
+stitched by location after the first global placement. The port registers form
+the wrapper boundary. Input-port registers head the chains and output-port
+registers end them. The chains are partitioned and balanced as A. M. Amory's
+thesis, "Lógica e Escalonamento de Teste para Sistemas com Redes Intra-Chip
+Baseadas em Topologia de Malha" (UFRGS, 2007), describes in chapter 5, Test
+Wrappers for Cores, section 5.3.3, Partitioning and Ordering of Wrapper Chain
+Items.
+
+With F scan flops each chain holds F / 16, rounded up or down, and the longest
+chain may be at most 5% longer than the shortest. F comes from the first
+synthesis, and one load of the chains then takes F / 16 x 10 ns. A lockup latch
+is placed wherever a chain passes from one clock tree to the other. The
+project's own shift simulation flushes all 16 chains.
+
+Synthesis and size
+------------------
+
+Synthesis uses LVT as the base flavour, with SLVT allowed on at most 25% of the
+instances, which the project's own script counts. The planned size is 52,000
+instances with ``LOOKUP_SLOTS`` at 4. The first synthesis counts the cells, and
+the parameter is then set within 2 to 4 to come nearest that size. Until then
+the cell area, flop count, chain length, power and IR drop in this page are
+open or estimates.
