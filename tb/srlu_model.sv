@@ -1,0 +1,345 @@
+// Load unit reference model
+
+package srlu_model;
+
+  localparam int LANES = 32;
+  localparam int TICKETS = 64;
+  localparam int MISS_ENTRIES = 8;
+  localparam int L1_LATENCY_BOUND = 52;
+
+  // Workloads are shaped for the planned slot count, which the bench cannot read from the design.
+  localparam int LOOKUP_SLOTS = 4;
+
+  // Settling time of a configuration packet, counted from its link handshake
+  localparam int SETTLE_CYCLES = 64;
+
+  // Lane status codes
+  localparam logic [1:0] STATUS_RESIDENT = 2'b00;
+  localparam logic [1:0] STATUS_NONRESIDENT = 2'b01;
+  localparam logic [1:0] STATUS_FAULT = 2'b10;
+  localparam logic [1:0] STATUS_INACTIVE = 2'b11;
+
+  // Link opcodes
+  localparam logic [3:0] OP_SET_BASE = 4'h1;
+  localparam logic [3:0] OP_SET_ENABLE = 4'h2;
+  localparam logic [3:0] OP_INVAL_WORD = 4'h3;
+  localparam logic [3:0] OP_INVAL_ALL = 4'h4;
+  localparam logic [3:0] OP_FAULT_REPLY = 4'h5;
+  localparam logic [3:0] OP_FAULT_RECORD = 4'h8;
+
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  typedef logic [47:0] address_t;
+  typedef logic [25:0] word_t;
+  typedef logic [63:0] map_word_t;
+
+  // Address fields
+  function automatic word_t word_of(address_t address);
+    return address[47:22];
+  endfunction
+
+  function automatic logic [5:0] tile_of(address_t address);
+    return address[21:16];
+  endfunction
+
+  function automatic logic [1:0] bank_of(word_t word);
+    return word[1:0];
+  endfunction
+
+  function automatic logic [7:0] set_of(word_t word);
+    return word[9:2];
+  endfunction
+
+  function automatic address_t make_address(word_t word, logic [5:0] tile, logic [15:0] offset);
+    return {word, tile, offset};
+  endfunction
+
+  function automatic word_t make_word(logic [15:0] tag, logic [7:0] set, logic [1:0] bank);
+    return {tag, set, bank};
+  endfunction
+
+  function automatic logic [39:0] map_address(logic [39:0] base, word_t word);
+    return base + {11'd0, word, 3'b000};
+  endfunction
+
+  // Mix a value so that neighbouring inputs give unrelated bits
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] x;
+    x = value + 64'h9e37_79b9_7f4a_7c15;
+    x = (x ^ (x >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    x = (x ^ (x >> 27)) * 64'h94d0_49bb_1331_11eb;
+    return x ^ (x >> 31);
+  endfunction
+
+  // Data that the L1 holds for a lane address
+  function automatic logic [31:0] lane_data(address_t address);
+    logic [63:0] h;
+    h = mix64({16'h51a7, address});
+    return h[31:0] ^ h[63:32];
+  endfunction
+
+  // Map word of an index that no case has written
+  function automatic map_word_t default_map_word(word_t word);
+    return mix64({38'h2b_c0de_7701, word});
+  endfunction
+
+  // Link packets
+  function automatic logic [63:0] set_base_packet(logic [39:0] base);
+    return {OP_SET_BASE, 20'd0, base};
+  endfunction
+
+  function automatic logic [63:0] set_enable_packet(bit enable);
+    return {OP_SET_ENABLE, 59'd0, enable};
+  endfunction
+
+  function automatic logic [63:0] inval_word_packet(word_t word);
+    return {OP_INVAL_WORD, 34'd0, word};
+  endfunction
+
+  function automatic logic [63:0] inval_all_packet();
+    return {OP_INVAL_ALL, 60'd0};
+  endfunction
+
+  function automatic logic [63:0] fault_reply_packet(bit generation, logic [2:0] entry, bit error);
+    return {OP_FAULT_REPLY, generation, entry, 55'd0, error};
+  endfunction
+
+  // One load as the bench issued it
+  class load_record;
+    int id;
+    logic [5:0] warp;
+    logic [15:0] dest;
+    address_t address[LANES];
+    logic [31:0] mask;
+    longint accepted;
+    longint issued;
+    longint returned;
+    bit sent_to_l1;
+    bit returned_from_l1;
+    logic [31:0] l1_mask;
+    logic [5:0] ticket;
+    bit generation;
+    bit timed;
+
+    function new(int id);
+      this.id = id;
+      dest = id[15:0];
+      warp = 0;
+      mask = 0;
+      accepted = -1;
+      issued = -1;
+      returned = -1;
+      sent_to_l1 = 0;
+      returned_from_l1 = 0;
+      l1_mask = 0;
+      ticket = 0;
+      generation = 0;
+      timed = 0;
+      foreach (address[i]) address[i] = 0;
+    endfunction
+
+    function logic [1535:0] packed_address();
+      logic [1535:0] bus;
+      for (int i = 0; i < LANES; i++) bus[48*i +: 48] = address[i];
+      return bus;
+    endfunction
+  endclass
+
+  // One state of a map word
+  class word_version;
+    longint begin_cycle;
+    longint settle_cycle;
+    map_word_t value;
+    bit present;
+    bit error_reply;
+
+    function new(longint begin_cycle, map_word_t value, bit present, bit error_reply);
+      this.begin_cycle = begin_cycle;
+      this.settle_cycle = begin_cycle;
+      this.value = value;
+      this.present = present;
+      this.error_reply = error_reply;
+    endfunction
+  endclass
+
+  class enable_version;
+    longint begin_cycle;
+    longint settle_cycle;
+    bit enable;
+
+    function new(longint begin_cycle, bit enable);
+      this.begin_cycle = begin_cycle;
+      this.settle_cycle = begin_cycle;
+      this.enable = enable;
+    endfunction
+  endclass
+
+  // A state counts for a load that lived past its begin and was accepted before the next state settled.
+  class reference_model;
+    word_version history[word_t][$];
+    enable_version enable_history[$];
+    longint mmu_reset_begin[$];
+    longint mmu_reset_end[$];
+
+    function new();
+      enable_version first;
+      first = new(0, 0);
+      enable_history.push_back(first);
+    endfunction
+
+    // Create a word's first state on demand
+    function void touch(word_t word);
+      word_version first;
+      if (history.exists(word)) return;
+      first = new(0, default_map_word(word), 1, 0);
+      history[word].push_back(first);
+    endfunction
+
+    function word_version current(word_t word);
+      touch(word);
+      return history[word][history[word].size() - 1];
+    endfunction
+
+    // Set a word before any load can see it
+    function void define_word(word_t word, map_word_t value, bit present, bit error_reply);
+      word_version first;
+      first = new(0, value, present, error_reply);
+      history[word].delete();
+      history[word].push_back(first);
+    endfunction
+
+    // Add a state that loads may see from now on
+    function void change_word(word_t word, map_word_t value, bit present, bit error_reply,
+                              longint now, longint settle);
+      word_version next;
+      touch(word);
+      next = new(now, value, present, error_reply);
+      next.settle_cycle = settle;
+      history[word].push_back(next);
+    endfunction
+
+    function void settle_word(word_t word, longint settle);
+      touch(word);
+      history[word][history[word].size() - 1].settle_cycle = settle;
+    endfunction
+
+    function void change_enable(bit enable, longint now, longint settle);
+      enable_version next;
+      next = new(now, enable);
+      next.settle_cycle = settle;
+      enable_history.push_back(next);
+    endfunction
+
+    function void settle_enable(longint settle);
+      enable_history[enable_history.size() - 1].settle_cycle = settle;
+    endfunction
+
+    function bit enabled_now();
+      return enable_history[enable_history.size() - 1].enable;
+    endfunction
+
+    function void note_mmu_reset(longint begin_cycle, longint end_cycle);
+      mmu_reset_begin.push_back(begin_cycle);
+      mmu_reset_end.push_back(end_cycle);
+    endfunction
+
+    function bit word_version_visible(word_t word, int index, longint accepted, longint written);
+      if (history[word][index].begin_cycle > written) return 0;
+      if (index + 1 < history[word].size() && history[word][index + 1].settle_cycle <= accepted) return 0;
+      return 1;
+    endfunction
+
+    function bit enable_version_visible(int index, longint accepted, longint written);
+      if (enable_history[index].begin_cycle > written) return 0;
+      if (index + 1 < enable_history.size() && enable_history[index + 1].settle_cycle <= accepted) return 0;
+      return 1;
+    endfunction
+
+    function bit mmu_reset_during(longint accepted, longint written);
+      foreach (mmu_reset_begin[i]) begin
+        if (mmu_reset_begin[i] <= written && mmu_reset_end[i] >= accepted) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Statuses a lane may end with, one bit per code
+    function logic [3:0] allowed_status(address_t address, bit active, longint accepted, longint written);
+      logic [3:0] allowed;
+      word_t word;
+      logic [5:0] tile;
+      bit enabled_seen;
+      bit absent_seen;
+
+      if (!active) return 4'b1000;
+
+      allowed = 0;
+      enabled_seen = 0;
+      foreach (enable_history[i]) begin
+        if (enable_version_visible(i, accepted, written)) begin
+          if (enable_history[i].enable) enabled_seen = 1;
+          else allowed[STATUS_RESIDENT] = 1;
+        end
+      end
+      if (!enabled_seen) return allowed;
+
+      word = word_of(address);
+      tile = tile_of(address);
+      touch(word);
+      absent_seen = 0;
+      foreach (history[word][i]) begin
+        if (!word_version_visible(word, i, accepted, written)) continue;
+        if (!history[word][i].present) absent_seen = 1;
+        if (!history[word][i].present && history[word][i].error_reply) allowed[STATUS_FAULT] = 1;
+        else if (history[word][i].value[tile]) allowed[STATUS_RESIDENT] = 1;
+        else allowed[STATUS_NONRESIDENT] = 1;
+      end
+
+      // Waiters on a reply lost to a link reset resolve as fault
+      if (absent_seen && mmu_reset_during(accepted, written)) allowed[STATUS_FAULT] = 1;
+      return allowed;
+    endfunction
+
+    // Compare one writeback with the load, and describe the first bad lane
+    function int check_writeback(load_record load, logic [63:0] status, logic [1023:0] data,
+                                 longint written, output string report);
+      int errors;
+      logic [3:0] allowed;
+      logic [1:0] lane_status;
+      logic [31:0] lane_value;
+      logic [31:0] expected_value;
+      logic [31:0] resident;
+
+      errors = 0;
+      report = "";
+      resident = 0;
+      for (int i = 0; i < LANES; i++) begin
+        lane_status = status[2*i +: 2];
+        lane_value = data[32*i +: 32];
+        allowed = allowed_status(load.address[i], load.mask[i], load.accepted, written);
+        if ($isunknown(lane_status) || !allowed[lane_status]) begin
+          if (errors == 0)
+            $sformat(report, "lane %0d address %h status %b, allowed %b", i, load.address[i],
+                     lane_status, allowed);
+          errors++;
+        end
+        if (lane_status === STATUS_RESIDENT) resident[i] = 1;
+        expected_value = (lane_status === STATUS_RESIDENT) ? lane_data(load.address[i]) : 32'd0;
+        if (lane_value !== expected_value) begin
+          if (errors == 0)
+            $sformat(report, "lane %0d address %h status %b data %h, expected %h", i, load.address[i],
+                     lane_status, lane_value, expected_value);
+          errors++;
+        end
+      end
+
+      // Send resident lanes and only those to the L1
+      if (load.sent_to_l1 && load.l1_mask !== resident) begin
+        if (errors == 0)
+          $sformat(report, "L1 mask %h but resident lanes %h", load.l1_mask, resident);
+        errors++;
+      end
+      return errors;
+    endfunction
+  endclass
+
+endpackage
