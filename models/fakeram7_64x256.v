@@ -1,0 +1,31 @@
+// 64x256 single-port RAM model
+
+module fakeram7_64x256 (
+    input  wire             clk,
+    input  wire             ce_in,
+    input  wire             we_in,
+    input  wire [5:0]       addr_in,
+    input  wire [255:0]     wd_in,
+    output reg  [255:0]     rd_out
+);
+
+    reg [255:0] memory [0:63];
+
+    // Store write data
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    // Register read data
+    // A write or an idle cycle leaves rd_out unknown, so that no user can rely on stale read data.
+    always @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= {256{1'bx}};
+        end
+    end
+
+endmodule

@@ -1,0 +1,27 @@
+// 64x64 two-port register file
+
+module regfile_64x64 (
+    input  wire         write_clk,
+    input  wire         write_enable,
+    input  wire [5:0]   write_address,
+    input  wire [63:0]  write_data,
+    input  wire [63:0]  write_mask,
+    input  wire         read_clk,
+    input  wire         read_enable,
+    input  wire [5:0]   read_address,
+    output wire [63:0]  read_data
+);
+
+    fakeregfile_64x64 u_macro (
+        .wclk      (write_clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask),
+        .rclk      (read_clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data)
+    );
+
+endmodule
