@@ -9,6 +9,14 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# Check that the tools are installed
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "Missing from PATH: $$tool (see tools/README.rst)"; exit 1; }; \
+	    echo "Found $$(command -v $$tool)"; \
+	done
+
 # Place and route
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
@@ -23,7 +31,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/srlu.v
 synth: $(SYNTH_NETLIST)
 	@tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/srlu_func.sdc $(RTL_FILES) $(SEVEN_LAYER_FILES)
+$(SYNTH_NETLIST): $(call content_stamp,synth_slots$(LOOKUP_SLOTS),tools/synth.tcl constraints/srlu_func.sdc $(RTL_FILES) flow/tech/seven_layer.tcl) | $(SEVEN_LAYER_FILES)
 	@echo "Synthesizing srlu with LOOKUP_SLOTS=$(LOOKUP_SLOTS) into $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) LOOKUP_SLOTS=$(LOOKUP_SLOTS) \
@@ -39,15 +47,15 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(dir $(EQ_NETLIST))eqcheck
 EQ_WALL_S ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	@echo "Proving $(EQ_NETLIST) equal to the RTL with LOOKUP_SLOTS=$(LOOKUP_SLOTS)"
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top srlu -G LOOKUP_SLOTS=$(LOOKUP_SLOTS) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	--all-boxes --remove-port scan_out --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(RTL_FILES) \
 	> $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	tclsh tools/without_scan_out.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	tclsh tools/equivalence_copy.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBS) $(MACRO_LIBS)))|" \
 	-e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
