@@ -32,15 +32,15 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Outline
-# Cells after scan plus macros fill 46% of the core, and the die is 3.5:1.
-# Core origin and size are whole sites (0.054 um) and rows (0.27 um).
-export CORE_AREA = 1.080 1.080 475.200 135.000
-export DIE_AREA = 0 0 476.280 136.080
+# The first synthesis gives 40,128 um2 of scan cells, taps and macros, which
+# fill 46% of a core of 87,274 um2. The die is 3.5:1, and the core origin and
+# size are whole sites (0.054 um) and rows (0.27 um).
+export CORE_AREA = 1.080 1.080 556.470 158.220
+export DIE_AREA = 0 0 557.550 159.300
 
 # Floorplan
 export FOOTPRINT_TCL = $(HOOKS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
-export DONT_BUFFER_PORTS = 1
 
 # Macro placement
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
@@ -57,7 +57,7 @@ export POST_PDN_TCL = $(HOOKS)/grid_report.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed_repair.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -8,7 +8,8 @@ LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/srlu/base
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/srlu/base
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/srlu/base
 LAYOUT_PLATFORM = $(LAYOUT_DIR)/platform
-TECH_DIR ?= build/tech
+LAYOUT_INPUTS = flow/config.mk $(sort $(wildcard flow/hooks/*.tcl)) $(LAYOUT_SDC)
+TECH_DIR ?= $(SEVEN_LAYER_DIR)
 
 # The flow takes the netlist and constraints as its own synthesis results.
 # Marking them old with -o stops it from running its own synthesis.
@@ -24,12 +25,12 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
-.PHONY: layout-start layout-floorplan layout-place layout-ci layout-image check-floorplan
+.PHONY: layout-place layout-ci layout-image check-floorplan
 
 # Link a platform with the seven-layer wire values
 # The flow reads setRC.tcl from the platform folder by a fixed name, so the
 # kit's platform is linked entry by entry with that one file replaced.
-$(LAYOUT_PLATFORM)/setRC.tcl: $(TECH_DIR)/setRC.tcl
+$(LAYOUT_PLATFORM)/setRC.tcl: $(abspath $(TECH_DIR))/setRC.tcl
 	@echo "Linking the seven-layer platform in $(LAYOUT_PLATFORM)"
 	rm -rf $(LAYOUT_PLATFORM)
 	mkdir -p $(LAYOUT_PLATFORM)
@@ -37,19 +38,16 @@ $(LAYOUT_PLATFORM)/setRC.tcl: $(TECH_DIR)/setRC.tcl
 	rm $(LAYOUT_PLATFORM)/setRC.tcl
 	ln -s $(abspath $(TECH_DIR))/setRC.tcl $(LAYOUT_PLATFORM)/setRC.tcl
 
-# Start from the current netlist
-layout-start: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM)/setRC.tcl
+# Run the flow from the netlist through detailed placement
+$(LAYOUT_RESULTS)/3_place.odb: $(call content_stamp,layout,$(LAYOUT_INPUTS)) $(LAYOUT_NETLIST) $(LAYOUT_PLATFORM)/setRC.tcl
 	@echo "Starting the layout from $(LAYOUT_NETLIST)"
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
-
-layout-floorplan: layout-start
-	$(LAYOUT_FLOW) floorplan
-
-layout-place: layout-start
 	$(LAYOUT_FLOW) place
+
+layout-place: $(LAYOUT_RESULTS)/3_place.odb
 
 # Fail on constraints that match nothing
 # The timing engine warns and goes on when a pattern in the constraints

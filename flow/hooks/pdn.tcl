@@ -8,14 +8,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rail grid
 # The rails join the M7 straps through via stacks. Straps of 0.544 um block
-# at most 12 tracks, and VDD and VSS straps alternate at 3.52 um, so a pair
-# takes 24 of every 110 tracks.
+# at most 12 tracks, and VDD and VSS straps alternate at 2.88 um, so a pair
+# takes 24 of every 90 tracks. The pitch is set by static drop, which came
+# to about 3% at 7.04 um with bumps 50 um apart.
 define_pdn_grid -name rails -voltage_domains CORE -pins M7
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid rails -layer M7 -width 0.544 -spacing 2.976 -pitch 7.04 -offset 1.0
+add_pdn_stripe -grid rails -layer M7 -width 0.544 -spacing 2.336 -pitch 5.76 -offset 1.0
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M7}
+
+# Keep the rail stacks four cuts wide, so that their pads on M3 to M6 leave
+# most tracks under an M7 strap open. Their V6 cuts need the same 0.078 um
+# pitch as the mesh's.
+add_pdn_connect -grid rails -layers {M2 M7} -max_columns 4 -cut_pitch {0.078 0.078}
 
 # M6 mesh
 # Each M6 strap lies centred on a rail of its own net and is only 0.288 um
@@ -26,7 +31,7 @@ add_pdn_connect -grid rails -layers {M2 M7}
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M6 -width 0.288 -spacing 2.142 -pitch 4.86 -offset 1.08
 
-# Space the V6 cuts to 0.078 um, or they break the deck's V6 spacing.
+# Space the V6 cuts to 0.078 um, or they break the deck's V6 spacing
 add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Macro grid

@@ -5,8 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set failures {}
 
-# Write the placed design for the picture and the early sign-off
+# Write the placed design for the picture, the early sign-off and the equivalence check
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
 
 # Check for unconstrained endpoints
 set unconstrained_file $::env(REPORTS_DIR)/3_unconstrained.rpt

@@ -181,6 +181,16 @@ proc remove_dead_drivers {net} {
     }
 }
 
+# Put a port buffer inside the core next to its pin
+proc place_at_port {inst port} {
+    set core [[ord::get_db_block] getCoreArea]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 # Stitch the chains
 set lengths {}
 set lockups 0
@@ -194,13 +204,18 @@ for {set k 0} {$k < $chain_count} {incr k} {
         [by_domain [lindex $runs(inner) $k] {mmu core} $dbu] \
         [by_domain [lindex $runs(output) $k] {mmu core} $dbu]]
 
-    # Start at scan_in
+    # Start at scan_in through a buffer
     set scan_in [$block findBTerm "scan_in\[$k\]"]
-    set previous_net [$scan_in getNet]
-    if {$previous_net eq "NULL"} {
-        set previous_net [odb::dbNet_create $block "scan_in_$k"]
-        $scan_in connect $previous_net
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$k"]
+        $scan_in connect $port_net
     }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$k"]
+    set previous_net [odb::dbNet_create $block "scan_in_${k}_buffered"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous_net
+    place_at_port $buffer $scan_in
     set previous_domain core
     set previous_flop ""
     set position 0
@@ -221,7 +236,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
     # End at scan_out through a buffer
     # The last flop also drives its own output port, so the buffer keeps the
-    # two ports on separate nets.
+    # two ports on separate nets. Sign-off also wants a buffer at each port.
     set scan_out [$block findBTerm "scan_out\[$k\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
@@ -230,9 +245,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $port_net
     $scan_out connect $port_net
-    lassign [$previous_flop getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_port $buffer $scan_out
     if {$old_net ne "NULL"} {
         remove_dead_drivers $old_net
     }

@@ -7,6 +7,8 @@ if {[llength $argv] != 2} {
 lassign $argv platform out_dir
 file mkdir $out_dir
 
+# Layers of the cost-reduced stack
+# V9 and Pad stay as in the kit, so the bump via now lands on M7. Only definitions that name a dropped layer go.
 set dropped {M8 M9 V7 V8}
 set dropped_pattern {(?:^|[^A-Za-z0-9])(?:M8|M9|V7|V8)(?![A-Za-z0-9])}
 
@@ -40,6 +42,7 @@ proc require_gone {what text pattern} {
 }
 
 # Technology LEF
+# Drop the dropped layers' blocks and every via or via rule with a shape on one of them.
 set lef_in [file join $platform lef asap7_tech_1x_201209.lef]
 puts "Reading $lef_in"
 set kept {}

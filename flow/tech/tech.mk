@@ -10,5 +10,5 @@ SEVEN_LAYER_FILES = $(SEVEN_LAYER_LEF) $(SEVEN_LAYER_TRACKS) $(SEVEN_LAYER_RC) $
 .PHONY: tech
 tech: $(SEVEN_LAYER_FILES)
 
-$(SEVEN_LAYER_FILES) &: flow/tech/seven_layer.tcl
+$(SEVEN_LAYER_FILES) &: $(call content_stamp,tech,flow/tech/seven_layer.tcl)
 	tclsh flow/tech/seven_layer.tcl $(FLOW_HOME)/platforms/asap7 $(SEVEN_LAYER_DIR)
