@@ -30,7 +30,7 @@ help:
 	@echo "make model           the protocol models (outside CI)"
 	@echo "make synth           synthesis into build/synth"
 	@echo "make layout-ci       the flow through global placement, with its checks"
-	@echo "make eqcheck         the synthesized netlist against the RTL"
+	@echo "make equivalence     the synthesized netlist proved equal to the RTL"
 	@echo "make signoff         every level from a clean checkout, then the whole sign-off"
 
 # Bench in Verilator

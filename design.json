@@ -39,6 +39,7 @@
       "models/fakeram_256x64.v",
       "models/fakeram7_64x256.v",
       "models/fakeregfile_64x64.v",
+      "models/ICGx1_ASAP7_75t_L.v",
       "tb/srlu_model.sv",
       "tb/srlu_tb.sv"
     ],

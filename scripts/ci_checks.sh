@@ -34,7 +34,7 @@ verdict_ok() {
 
 check function   make --no-print-directory signoff-function
 check synthesis  make --no-print-directory synth
-check equivalence make --no-print-directory eqcheck
+check equivalence make --no-print-directory equivalence
 check placement  make --no-print-directory layout-ci
 check early      make --no-print-directory signoff-early
 

@@ -29,3 +29,6 @@ for command in "${missing[@]}"; do
     fi
 done
 echo "All build tools present"
+
+# Check the team's tools
+make --no-print-directory tools-present

@@ -16,6 +16,14 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# Scan ports in functional mode
+# Test-only paths, given half a core period on each side.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.46875]
+output_ns = [0.0, 0.46875]
+
 # Modes
 [[mode]]
 name = "func"
