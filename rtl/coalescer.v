@@ -75,7 +75,7 @@ module coalescer #(
     wire          c2_clk;
     wire          c3_clk;
 
-    // Gather each word bit across the lanes
+    // Arrange the word bits in lane columns
     always @(*) begin
         for (lane = 0; lane < 32; lane = lane + 1) begin
             for (bit_index = 0; bit_index < 26; bit_index = bit_index + 1) begin

@@ -27,6 +27,7 @@ module miss_table (
     output reg  [7:0]      entry_pending,
     output reg  [7:0]      entry_filled,
     output reg  [7:0]      entry_error,
+    output reg             table_free,
     input  wire [7:0]      waited_entries,
 
     // L2 map port
@@ -125,10 +126,12 @@ module miss_table (
 
     // Export entry state
     always @(*) begin
+        table_free = 1'b0;
         for (entry = 0; entry < 8; entry = entry + 1) begin
             entry_pending[entry] = (state[entry] == PENDING) | (state[entry] == FAULT);
             entry_filled[entry]  = (state[entry] == FILLED);
             entry_error[entry]   = (state[entry] == ERROR);
+            table_free = table_free | (state[entry] == FREE);
         end
     end
 

@@ -11,23 +11,27 @@ module replay_queue (
     input  wire [5:0]      park_ticket,
     input  wire [5:0]      park_warp,
     input  wire [15:0]     park_dest,
-    input  wire [1535:0]   park_addr,
     input  wire [31:0]     park_unresolved,
     input  wire [31:0]     park_resident,
     input  wire [7:0]      park_wait,
+    input  wire            park_full,
     input  wire            leave_valid,
     input  wire [5:0]      leave_ticket,
 
-    // order check and kept lanes for the load at C6
+    // order check, kept lanes and address write for the load at C6
+    input  wire            c6_valid,
     input  wire            c6_first,
     input  wire [5:0]      c6_ticket,
     input  wire [5:0]      c6_warp,
+    input  wire [1535:0]   c6_addr,
+    input  wire            may_park,
     output wire            c6_oldest,
     output wire [31:0]     c6_resident,
 
     // miss table
     input  wire [7:0]      entry_filled,
     input  wire [7:0]      entry_error,
+    input  wire            table_free,
     output reg  [7:0]      waited_entries,
 
     // replay into C1
@@ -39,12 +43,7 @@ module replay_queue (
     output reg  [31:0]     rp_lookup
 );
 
-    localparam PAIRS = 64 * 63 / 2;
-
     integer index;
-    integer other;
-    integer row;
-    integer column;
 
     // entries
     reg  [63:0]   queued;
@@ -55,15 +54,15 @@ module replay_queue (
     wire [31:0]   unresolved [0:63];
     wire [31:0]   resident   [0:63];
     wire [7:0]    wait_on    [0:63];
+    wire [63:0]   full;
 
-    // For i < j, age bit (i, j) is set when i parked before j, and warp bit (i, j) when both hold the same warp.
-    reg  [PAIRS - 1:0] age_pair;
-    reg  [PAIRS - 1:0] warp_pair;
+    // Row i marks the entries that parked before entry i, and those of them that hold the same warp.
+    wire [63:0]   older      [0:63];
+    wire [63:0]   older_warp [0:63];
 
-    reg  [63:0]   older      [0:63];
-    reg  [63:0]   same_warp  [0:63];
     reg  [63:0]   warp_match;
     reg  [63:0]   blocked;
+    reg  [63:0]   head;
     reg  [63:0]   condition;
     reg  [63:0]   grant;
     reg  [5:0]    grant_ticket;
@@ -72,42 +71,26 @@ module replay_queue (
     reg           p1_valid;
     reg  [5:0]    p1_ticket;
 
-    wire          park_write;
+    wire          insert;
+    reg           insert_late;
+    reg  [5:0]    insert_ticket;
+    reg  [63:0]   insert_older;
+    reg  [63:0]   insert_older_warp;
+    wire          sram_write;
     wire          p1_hold;
     wire          pick_enable;
     wire          sram_enable;
     wire [5:0]    sram_address;
     wire [63:0]   park_onehot;
+    wire [63:0]   insert_onehot;
     wire [63:0]   leave_onehot;
     wire [63:0]   entry_clk;
+    wire          order_clk;
 
-    // Number the pairs row by row
-    function integer pair_index;
-        input integer first;
-        input integer second;
-        begin
-            pair_index = first * 63 - (first * (first - 1)) / 2 + second - first - 1;
-        end
-    endfunction
-
-    assign park_onehot  = park_valid ? (64'd1 << park_ticket) : 64'd0;
-    assign leave_onehot = leave_valid ? (64'd1 << leave_ticket) : 64'd0;
-
-    // Expand the pair bits into rows
-    always @(*) begin
-        for (index = 0; index < 64; index = index + 1) begin
-            older[index] = 64'd0;
-            same_warp[index] = 64'd0;
-        end
-        for (index = 0; index < 64; index = index + 1) begin
-            for (other = index + 1; other < 64; other = other + 1) begin
-                older[other][index] = age_pair[pair_index(index, other)];
-                older[index][other] = ~age_pair[pair_index(index, other)];
-                same_warp[other][index] = warp_pair[pair_index(index, other)];
-                same_warp[index][other] = warp_pair[pair_index(index, other)];
-            end
-        end
-    end
+    assign insert        = park_valid & park_first;
+    assign park_onehot   = park_valid ? (64'd1 << park_ticket) : 64'd0;
+    assign insert_onehot = insert_late ? (64'd1 << insert_ticket) : 64'd0;
+    assign leave_onehot  = leave_valid ? (64'd1 << leave_ticket) : 64'd0;
 
     // Pick the oldest ready entry
     always @(*) begin
@@ -125,18 +108,25 @@ module replay_queue (
         end
     end
 
-    // A first park takes the address SRAMs, so a read waiting in P1 holds and no new pick is made.
-    assign park_write  = park_valid & park_first;
-    assign p1_hold     = p1_valid & park_write;
+    // Write the lane addresses of a first pass that may park
+    // The write is decided from C6 registers alone, so the six SRAMs see it early. It covers every first park, and a
+    // load that issues after all has only written its own row.
+    assign sram_write  = (c6_valid & c6_first & |warp_match) | may_park;
+
+    // A write takes the address SRAMs, so a read waiting in P1 holds and no new pick is made.
+    assign p1_hold     = p1_valid & sram_write;
     assign pick_enable = ~p1_hold;
 
     // Register the ready bits for the next pick
+    // A load that found the miss table full and waits on no entry stays back until an entry is free. Replaying it
+    // at once would let the oldest such loads take every pick and starve the waiters whose replays free the entries.
     always @(*) begin
         arrived = entry_filled | entry_error;
         for (index = 0; index < 64; index = index + 1) begin
-            blocked[index] = |(queued & same_warp[index] & older[index] & ~picked);
+            head[index] = ~|(queued & older_warp[index]);
+            blocked[index] = |(queued & older_warp[index] & ~picked);
             if (|unresolved[index]) begin
-                condition[index] = ~|(wait_on[index] & ~arrived);
+                condition[index] = ~|(wait_on[index] & ~arrived) & (|wait_on[index] | ~full[index] | table_free);
             end else begin
                 condition[index] = ~blocked[index];
             end
@@ -162,7 +152,31 @@ module replay_queue (
         end
     end
 
+    // Insert a first park into the order rows one cycle late
+    // The park decision is the end of the C6 path, so the rows take a registered copy. In the cycle between, the new
+    // entry is not ready and no row has cleared its column yet, which can only make an order check more cautious.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            insert_late <= 1'b0;
+        end else begin
+            insert_late <= insert;
+        end
+    end
+
+    always @(posedge clk) begin
+        insert_ticket     <= park_ticket;
+        insert_older      <= queued;
+        insert_older_warp <= warp_match;
+    end
+
     // Keep each entry's fields
+    clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (insert_late),
+        .test_enable (scan_en),
+        .gated_clk   (order_clk)
+    );
+
     genvar entry;
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
@@ -178,6 +192,7 @@ module replay_queue (
             reg  [31:0]   unresolved_field;
             reg  [31:0]   resident_field;
             reg  [7:0]    wait_field;
+            reg           full_field;
 
             always @(posedge entry_clk[entry]) begin
                 warp_field       <= park_warp;
@@ -185,6 +200,7 @@ module replay_queue (
                 unresolved_field <= park_unresolved;
                 resident_field   <= park_resident;
                 wait_field       <= park_wait;
+                full_field       <= park_full;
             end
 
             assign warp[entry]       = warp_field;
@@ -192,36 +208,37 @@ module replay_queue (
             assign unresolved[entry] = unresolved_field;
             assign resident[entry]   = resident_field;
             assign wait_on[entry]    = wait_field;
+            assign full[entry]       = full_field;
+
+            // Make a first park younger than every entry queued before it
+            reg  [63:0]   older_field;
+            reg  [63:0]   older_warp_field;
+
+            always @(posedge order_clk) begin
+                if (insert_onehot[entry]) begin
+                    older_field      <= insert_older;
+                    older_warp_field <= insert_older_warp;
+                end else begin
+                    older_field      <= older_field & ~insert_onehot;
+                    older_warp_field <= older_warp_field & ~insert_onehot;
+                end
+            end
+
+            assign older[entry]      = older_field;
+            assign older_warp[entry] = older_warp_field;
         end
     endgenerate
 
-    // Order a first park behind every entry in the queue
+    // Match the warp of the load at C6
     always @(*) begin
         for (index = 0; index < 64; index = index + 1) begin
             warp_match[index] = queued[index] & (warp[index] == c6_warp);
         end
     end
 
-    always @(posedge clk) begin
-        if (park_write) begin
-            for (row = 0; row < 64; row = row + 1) begin
-                for (column = row + 1; column < 64; column = column + 1) begin
-                    if (park_ticket == column[5:0]) begin
-                        age_pair[pair_index(row, column)]  <= 1'b1;
-                        warp_pair[pair_index(row, column)] <= warp_match[row];
-                    end
-                    if (park_ticket == row[5:0]) begin
-                        age_pair[pair_index(row, column)]  <= 1'b0;
-                        warp_pair[pair_index(row, column)] <= warp_match[column];
-                    end
-                end
-            end
-        end
-    end
-
     // Check the order of the load at C6
     // A load that is not yet queued is younger than every queued load of its warp.
-    assign c6_oldest   = ~|(warp_match & (c6_first ? 64'hFFFF_FFFF_FFFF_FFFF : older[c6_ticket]));
+    assign c6_oldest   = c6_first ? ~|warp_match : head[c6_ticket];
     assign c6_resident = resident[c6_ticket];
 
     // Hold miss entries that a queued load still waits on
@@ -234,7 +251,7 @@ module replay_queue (
         end
     end
 
-    // P1 reads the lane addresses
+    // Read the lane addresses in P1
     always @(posedge clk) begin
         if (core_reset) begin
             p1_valid <= 1'b0;
@@ -249,8 +266,8 @@ module replay_queue (
         end
     end
 
-    assign sram_enable  = park_write | p1_valid;
-    assign sram_address = park_write ? park_ticket : p1_ticket;
+    assign sram_enable  = sram_write | p1_valid;
+    assign sram_address = sram_write ? c6_ticket : p1_ticket;
 
     genvar bank;
     generate
@@ -258,25 +275,25 @@ module replay_queue (
             sram_64x256 u_address_sram (
                 .clk        (clk),
                 .enable     (sram_enable),
-                .write      (park_write),
+                .write      (sram_write),
                 .address    (sram_address),
-                .write_data (park_addr[256 * bank +: 256]),
+                .write_data (c6_addr[256 * bank +: 256]),
                 .read_data  (rp_addr[256 * bank +: 256])
             );
         end
     endgenerate
 
-    // P2 drives the replay into C1
+    // Drive the replay into C1 from P2
     always @(posedge clk) begin
         if (core_reset) begin
             rp_valid <= 1'b0;
         end else begin
-            rp_valid <= p1_valid & ~park_write;
+            rp_valid <= p1_valid & ~sram_write;
         end
     end
 
     always @(posedge clk) begin
-        if (p1_valid & ~park_write) begin
+        if (p1_valid & ~sram_write) begin
             rp_ticket <= p1_ticket;
             rp_warp   <= warp[p1_ticket];
             rp_dest   <= dest[p1_ticket];

@@ -21,7 +21,7 @@ module residency_bank #(
     // result for C4
     output reg  [1:0]      result_state,
     output reg  [2:0]      result_entry,
-    output reg  [63:0]     result_word,
+    output wire [63:0]     result_word,
 
     // maintenance
     input  wire            maint_valid,
@@ -54,6 +54,10 @@ module residency_bank #(
     reg  [63:0]   fill_data;
 
     reg           lookup_pending;
+    reg           table_hit;
+    reg           bank_hit;
+    reg  [63:0]   table_word;
+    reg  [63:0]   bank_word;
     reg  [7:0]    compare_set;
 
     // Leave the upper half of the tag row as zero padding
@@ -215,19 +219,25 @@ module residency_bank #(
     );
 
     always @(posedge result_clk) begin
+        table_hit  <= mt_match & (mt_state == STATE_HIT);
+        bank_hit   <= ~mt_match & (hit0 | hit1);
+        table_word <= mt_data;
+        bank_word  <= hit_word;
         if (mt_match) begin
             result_state <= mt_state;
             result_entry <= mt_entry;
-            result_word  <= mt_data;
         end else if (hit0 || hit1) begin
             result_state <= STATE_HIT;
             result_entry <= 3'd0;
-            result_word  <= hit_word;
         end else begin
             result_state <= STATE_MISS;
             result_entry <= 3'd0;
-            result_word  <= 64'd0;
         end
     end
+
+    // Choose the word after the register
+    // The miss table stands at the west end and its data arrives late in C3. The choice between the two words
+    // is therefore made in C4, which has time to spare before the broadcast.
+    assign result_word = ({64{table_hit}} & table_word) | ({64{bank_hit}} & bank_word);
 
 endmodule

@@ -38,10 +38,11 @@ module resolve (
     output wire [5:0]      park_ticket,
     output wire [5:0]      park_warp,
     output wire [15:0]     park_dest,
-    output wire [1535:0]   park_addr,
     output wire [31:0]     park_unresolved,
     output wire [31:0]     park_resident,
     output reg  [7:0]      park_wait,
+    output wire            park_full,
+    output wire            may_park,
     output wire            leave_valid,
     output wire [5:0]      leave_ticket,
 
@@ -80,6 +81,7 @@ module resolve (
     reg  [31:0]   resolved;
     reg  [31:0]   pass_resident;
     reg  [1:0]    lane_status;
+    reg           slot_missed;
 
     wire [31:0]   unresolved;
     wire [31:0]   resident;
@@ -134,6 +136,9 @@ module resolve (
         end
     end
 
+    // Note a word that found the table full
+    assign park_full = cfg_map_enable & |(alloc_valid & ~alloc_found);
+
     // Collect the entries this pass waits on
     always @(*) begin
         park_wait = 8'd0;
@@ -176,8 +181,8 @@ module resolve (
         end
     end
 
-    // Write the status of lanes resolved in this pass
-    assign st_write_enable  = c6_valid & (|st_write_mask);
+    // Write on every pass, with an empty mask when nothing resolved, to keep the enable off the lane logic
+    assign st_write_enable  = c6_valid;
     assign st_write_address = c6_ticket;
 
     // Carry lanes from earlier passes
@@ -197,9 +202,20 @@ module resolve (
     assign park_ticket     = c6_ticket;
     assign park_warp       = c6_warp;
     assign park_dest       = c6_dest;
-    assign park_addr       = c6_addr;
     assign park_unresolved = unresolved;
     assign park_resident   = resident;
+
+    // Flag a first pass that may park, from C6 registers only
+    // Every lane that is covered by a hit slot resolves, so a first pass outside this flag always issues unless its
+    // warp has a load in the queue, which the replay queue adds.
+    always @(*) begin
+        slot_missed = 1'b0;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            slot_missed = slot_missed | (c6_slot_valid[slot] & (c6_slot_state[2 * slot +: 2] != SLOT_HIT));
+        end
+    end
+
+    assign may_park = c6_valid & c6_first & ((cfg_map_enable & (slot_missed | |(c6_lookup & ~c6_covered))) | ~issue_ready);
 
     // Free the queue entry of a replayed load that issues
     assign leave_valid  = issue & ~c6_first;

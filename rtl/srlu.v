@@ -204,10 +204,12 @@ module srlu #(
     wire [5:0]      park_ticket;
     wire [5:0]      park_warp;
     wire [15:0]     park_dest;
-    wire [1535:0]   park_addr;
+    wire            may_park;
     wire [31:0]     park_unresolved;
     wire [31:0]     park_resident;
     wire [7:0]      park_wait;
+    wire            park_full;
+    wire            table_free;
     wire            leave_valid;
     wire [5:0]      leave_ticket;
     wire            issue_valid;
@@ -468,7 +470,6 @@ module srlu #(
         .c6_slot_entry      (c6_slot_entry)
     );
 
-
     // C6 resolve
     resolve u_resolve (
         .c6_valid         (c6_valid),
@@ -501,10 +502,11 @@ module srlu #(
         .park_ticket      (park_ticket),
         .park_warp        (park_warp),
         .park_dest        (park_dest),
-        .park_addr        (park_addr),
         .park_unresolved  (park_unresolved),
         .park_resident    (park_resident),
         .park_wait        (park_wait),
+        .park_full        (park_full),
+        .may_park         (may_park),
         .leave_valid      (leave_valid),
         .leave_ticket     (leave_ticket),
         .issue_ready      (issue_ready),
@@ -528,19 +530,23 @@ module srlu #(
         .park_ticket      (park_ticket),
         .park_warp        (park_warp),
         .park_dest        (park_dest),
-        .park_addr        (park_addr),
         .park_unresolved  (park_unresolved),
         .park_resident    (park_resident),
         .park_wait        (park_wait),
+        .park_full        (park_full),
         .leave_valid      (leave_valid),
         .leave_ticket     (leave_ticket),
+        .c6_valid         (c6_valid),
         .c6_first         (c6_first),
         .c6_ticket        (c6_ticket),
         .c6_warp          (c6_warp),
+        .c6_addr          (c6_addr),
+        .may_park         (may_park),
         .c6_oldest        (c6_oldest),
         .c6_resident      (c6_resident),
         .entry_filled     (entry_filled),
         .entry_error      (entry_error),
+        .table_free       (table_free),
         .waited_entries   (waited_entries),
         .rp_valid         (rp_valid),
         .rp_ticket        (rp_ticket),
@@ -572,6 +578,7 @@ module srlu #(
         .entry_pending    (entry_pending),
         .entry_filled     (entry_filled),
         .entry_error      (entry_error),
+        .table_free       (table_free),
         .waited_entries   (waited_entries),
         .l2req_valid      (l2req_valid),
         .l2req_ready      (l2req_ready),

@@ -42,14 +42,6 @@ package srlu_model;
     return address[21:16];
   endfunction
 
-  function automatic logic [1:0] bank_of(word_t word);
-    return word[1:0];
-  endfunction
-
-  function automatic logic [7:0] set_of(word_t word);
-    return word[9:2];
-  endfunction
-
   function automatic address_t make_address(word_t word, logic [5:0] tile, logic [15:0] offset);
     return {word, tile, offset};
   endfunction
@@ -120,6 +112,7 @@ package srlu_model;
     logic [5:0] ticket;
     bit generation;
     bit timed;
+    longint view_from;
 
     function new(int id);
       this.id = id;
@@ -135,6 +128,7 @@ package srlu_model;
       ticket = 0;
       generation = 0;
       timed = 0;
+      view_from = -1;
       foreach (address[i]) address[i] = 0;
     endfunction
 
@@ -190,8 +184,12 @@ package srlu_model;
     // Create a word's first state on demand
     function void touch(word_t word);
       word_version first;
+      map_word_t value;
       if (history.exists(word)) return;
-      first = new(0, default_map_word(word), 1, 0);
+
+      // Pass the value through a variable, since the simulator loses a call result given to new
+      value = default_map_word(word);
+      first = new(0, value, 1, 0);
       history[word].push_back(first);
     endfunction
 
@@ -234,10 +232,6 @@ package srlu_model;
       enable_history[enable_history.size() - 1].settle_cycle = settle;
     endfunction
 
-    function bit enabled_now();
-      return enable_history[enable_history.size() - 1].enable;
-    endfunction
-
     function void note_mmu_reset(longint begin_cycle, longint end_cycle);
       mmu_reset_begin.push_back(begin_cycle);
       mmu_reset_end.push_back(end_cycle);
@@ -269,10 +263,15 @@ package srlu_model;
       logic [5:0] tile;
       bit enabled_seen;
       bit absent_seen;
-
-      if (!active) return 4'b1000;
+      word_version version;
+      map_word_t value;
 
       allowed = 0;
+      if (!active) begin
+        allowed[STATUS_INACTIVE] = 1;
+        return allowed;
+      end
+
       enabled_seen = 0;
       foreach (enable_history[i]) begin
         if (enable_version_visible(i, accepted, written)) begin
@@ -286,17 +285,32 @@ package srlu_model;
       tile = tile_of(address);
       touch(word);
       absent_seen = 0;
-      foreach (history[word][i]) begin
+      for (int i = 0; i < history[word].size(); i++) begin
+        version = history[word][i];
         if (!word_version_visible(word, i, accepted, written)) continue;
-        if (!history[word][i].present) absent_seen = 1;
-        if (!history[word][i].present && history[word][i].error_reply) allowed[STATUS_FAULT] = 1;
-        else if (history[word][i].value[tile]) allowed[STATUS_RESIDENT] = 1;
+        value = version.value;
+        if (!version.present) absent_seen = 1;
+        if (!version.present && version.error_reply) allowed[STATUS_FAULT] = 1;
+        else if (value[tile]) allowed[STATUS_RESIDENT] = 1;
         else allowed[STATUS_NONRESIDENT] = 1;
       end
 
       // Waiters on a reply lost to a link reset resolve as fault
       if (absent_seen && mmu_reset_during(accepted, written)) allowed[STATUS_FAULT] = 1;
       return allowed;
+    endfunction
+
+    // Spell out a set of statuses
+    function string status_names(logic [3:0] allowed);
+      string names;
+      names = "";
+      for (int code = 0; code < 4; code++) begin
+        if (allowed[code]) begin
+          if (names != "") names = {names, " or "};
+          names = {names, $sformatf("%b", 2'(code))};
+        end
+      end
+      return names;
     endfunction
 
     // Compare one writeback with the load, and describe the first bad lane
@@ -308,18 +322,24 @@ package srlu_model;
       logic [31:0] lane_value;
       logic [31:0] expected_value;
       logic [31:0] resident;
+      longint seen_from;
 
       errors = 0;
       report = "";
       resident = 0;
+
+      // Judge a load that must see a later state as if accepted then
+      seen_from = load.accepted;
+      if (load.view_from > seen_from) seen_from = load.view_from;
+
       for (int i = 0; i < LANES; i++) begin
         lane_status = status[2*i +: 2];
         lane_value = data[32*i +: 32];
-        allowed = allowed_status(load.address[i], load.mask[i], load.accepted, written);
+        allowed = allowed_status(load.address[i], load.mask[i], seen_from, written);
         if ($isunknown(lane_status) || !allowed[lane_status]) begin
           if (errors == 0)
-            $sformat(report, "lane %0d address %h status %b, allowed %b", i, load.address[i],
-                     lane_status, allowed);
+            $sformat(report, "lane %0d address %h status %b, expected %s", i, load.address[i],
+                     lane_status, status_names(allowed));
           errors++;
         end
         if (lane_status === STATUS_RESIDENT) resident[i] = 1;

@@ -9,14 +9,18 @@ module srlu_tb;
   string test_name;
   int seed;
   real core_period_ns;
+  longint cycle_limit;
+  int stall_limit;
+  localparam int MAX_ERRORS = 20;
+
+  // Start the MMU clock off the core clock's edges, since the two are asynchronous
   localparam real MMU_PERIOD_NS = 1.25;
   localparam real MMU_PHASE_NS = 0.31;
+
+  // Ports go quiet within six cycles of a reset pin falling and come back within 100 after both rise
   localparam int QUIET_CORE_CYCLES = 7;
   localparam int QUIET_MMU_CYCLES = 7;
   localparam int READY_AFTER_RESET = 110;
-  localparam int MAX_ERRORS = 20;
-  longint cycle_limit;
-  int stall_limit;
 
   // Clocks and resets
   logic core_clk;
@@ -216,6 +220,17 @@ module srlu_tb;
   pressure mmu_tx_pressure;
   pressure mmu_rx_pressure;
 
+  // Draw each stall on a line of its own. The simulator mishandles a method call with side effects
+  // inside a condition, which made the request driver drop loads.
+  bit request_stall;
+  bit writeback_stall;
+  bit l1req_stall;
+  bit l1ret_stall;
+  bit l2req_stall;
+  bit l2fill_stall;
+  bit mmu_tx_stall;
+  bit mmu_rx_stall;
+
   bit wb_hold;
   bit l1req_hold;
   bit l1_hold;
@@ -231,6 +246,7 @@ module srlu_tb;
   int warp_l1_order[64][$];
   int ticket_owner[64];
   int next_id;
+  int queued_count;
   int accepted_count;
   int written_count;
   int lost_count;
@@ -248,6 +264,8 @@ module srlu_tb;
   longint timed_writeback_last;
   longint hit_latency_max;
   longint return_latency_max;
+  real sustained_from_ns;
+  real sustained_to_ns;
 
   // L1 model
   l1_request l1_queue[$];
@@ -312,10 +330,6 @@ module srlu_tb;
   function automatic int random_range(int low, int high);
     if (high <= low) return low;
     return low + int'($urandom % (high - low + 1));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return int'($urandom % 100) < percent;
   endfunction
 
   function automatic logic [1535:0] random_1536();
@@ -411,6 +425,7 @@ module srlu_tb;
     request_presented = null;
     foreach (ticket_owner[i]) ticket_owner[i] = 0;
     next_id = 1;
+    queued_count = 0;
     accepted_count = 0;
     written_count = 0;
     lost_count = 0;
@@ -427,6 +442,8 @@ module srlu_tb;
     timed_writeback_last = 0;
     hit_latency_max = 0;
     return_latency_max = 0;
+    sustained_from_ns = 0.0;
+    sustained_to_ns = 0.0;
 
     l1_presented = null;
     l1_latency_min = 2;
@@ -539,8 +556,34 @@ module srlu_tb;
     prev_l2req_payload <= {l2req_addr, l2req_id};
   end
 
+  // Describe what is outstanding, for a run that hangs
+  function automatic void report_state();
+    int shown;
+    $display("state at cycle %0d: %0d loads outstanding, %0d queued to send, L1 holds %0d, L2 holds %0d, MMU owes %0d replies, %0d packets to send",
+             cycle, loads.size(), send_queue.size(), l1_queue.size() + (l1_presented != null),
+             l2_queue.size() + (l2_presented != null), fault_jobs.size(), rx_queue.size() + (rx_presented != null));
+    $display("ports: req %b/%b wb %b/%b l1req %b/%b l1ret %b/%b l2req %b/%b l2fill %b/%b", req_valid, req_ready,
+             wb_valid, wb_ready, l1req_valid, l1req_ready, l1ret_valid, l1ret_ready, l2req_valid, l2req_ready,
+             l2fill_valid, l2fill_ready);
+    shown = 0;
+    foreach (warp_order[w]) begin
+      if (warp_order[w].size() > 0 && shown < 8) begin
+        load_record head;
+        string where;
+        head = loads[warp_order[w][0]];
+        if (!head.sent_to_l1) where = "not sent to the L1";
+        else if (!head.returned_from_l1) where = "sent to the L1";
+        else where = "returned by the L1";
+        $display("  warp %0d: %0d loads, oldest %0d accepted at %0d, %s", w, warp_order[w].size(), head.id,
+                 head.accepted, where);
+        shown++;
+      end
+    end
+  endfunction
+
   // Watchdog
   always @(posedge core_clk) begin
+    if (cycle > cycle_limit) report_state();
     if (cycle > cycle_limit) fail_now($sformatf("watchdog: run passed %0d cycles", cycle_limit));
     if (loads.size() > 0 && !in_reset() && !hold_ports && !wb_hold && !l1req_hold && !l1_hold
         && !l2_hold && !l2req_hold && !mmu_tx_hold) begin
@@ -549,6 +592,7 @@ module srlu_tb;
     end else begin
       stall_cycles <= 0;
     end
+    if (stall_cycles > stall_limit) report_state();
     if (stall_cycles > stall_limit)
       fail_now($sformatf("watchdog: no writeback for %0d cycles with %0d loads outstanding",
                          stall_limit, loads.size()));
@@ -573,8 +617,12 @@ module srlu_tb;
                             loads.size()));
 
     if (load.timed) begin
-      if (timed_accepts == 0) timed_accept_first = cycle;
+      if (timed_accepts == 0) begin
+        timed_accept_first = cycle;
+        sustained_from_ns = $realtime;
+      end
       timed_accept_last = cycle;
+      sustained_to_ns = $realtime;
       timed_accepts++;
     end
   endfunction
@@ -721,9 +769,10 @@ module srlu_tb;
         request_presented = null;
       end
 
-      if (request_presented == null && send_queue.size() > 0 && !hold_ports
-          && (pressure_pause || !request_pressure.blocked()))
-        request_presented = send_queue.pop_front();
+      request_stall = request_pressure.blocked() && !pressure_pause;
+      if (request_presented == null) begin
+        if (send_queue.size() > 0 && !hold_ports && !request_stall) request_presented = send_queue.pop_front();
+      end
 
       if (request_presented != null && !hold_ports) begin
         req_valid <= 1;
@@ -744,7 +793,8 @@ module srlu_tb;
   always @(posedge core_clk) begin
     if (checks_on) begin
       if (wb_valid === 1'b1 && wb_ready) check_writeback();
-      wb_ready <= !hold_ports && !wb_hold && (pressure_pause || !writeback_pressure.blocked());
+      writeback_stall = writeback_pressure.blocked() && !pressure_pause;
+      wb_ready <= !hold_ports && !wb_hold && !writeback_stall;
     end
   end
 
@@ -803,10 +853,14 @@ module srlu_tb;
         take_l1_request();
       end
 
-      if (l1_presented == null && !l1_hold && !hold_ports && (pressure_pause || !l1ret_pressure.blocked())) begin
-        l1_presented = pick_l1_return();
-        if (l1_presented != null && cycle - l1_presented.requested > l1_answer_max)
-          l1_answer_max = cycle - l1_presented.requested;
+      l1ret_stall = l1ret_pressure.blocked() && !pressure_pause;
+      if (l1_presented == null) begin
+        if (!l1_hold && !hold_ports && !l1ret_stall) begin
+          l1_presented = pick_l1_return();
+          if (l1_presented != null) begin
+            if (cycle - l1_presented.requested > l1_answer_max) l1_answer_max = cycle - l1_presented.requested;
+          end
+        end
       end
 
       if (l1_presented != null && !hold_ports) begin
@@ -821,7 +875,8 @@ module srlu_tb;
         l1ret_tag <= 29'($urandom);
       end
 
-      l1req_ready <= !hold_ports && !l1req_hold && (pressure_pause || !l1req_pressure.blocked());
+      l1req_stall = l1req_pressure.blocked() && !pressure_pause;
+      l1req_ready <= !hold_ports && !l1req_hold && !l1req_stall;
     end
   end
 
@@ -836,7 +891,7 @@ module srlu_tb;
     int outstanding;
 
     offset = l2req_addr - l2_base;
-    if (offset[2:0] != 0 || offset[39:29] != 0) begin
+    if (map_address(l2_base, offset[28:3]) !== l2req_addr || offset[39:29] != 0) begin
       bench_error($sformatf("L2 request at %h is no map word of base %h", l2req_addr, l2_base));
       return;
     end
@@ -922,8 +977,10 @@ module srlu_tb;
 
       if (l2req_valid === 1'b1 && l2req_ready) take_l2_request();
 
-      if (l2_presented == null && !l2_hold && !hold_ports && (pressure_pause || !l2fill_pressure.blocked()))
-        l2_presented = pick_l2_fill();
+      l2fill_stall = l2fill_pressure.blocked() && !pressure_pause;
+      if (l2_presented == null) begin
+        if (!l2_hold && !hold_ports && !l2fill_stall) l2_presented = pick_l2_fill();
+      end
 
       // Invert the data of old-generation fills, which the unit must drop
       if (l2_presented != null && !hold_ports) begin
@@ -940,7 +997,8 @@ module srlu_tb;
         l2fill_data <= random_64();
       end
 
-      l2req_ready <= !hold_ports && !l2req_hold && (pressure_pause || !l2req_pressure.blocked());
+      l2req_stall = l2req_pressure.blocked() && !pressure_pause;
+      l2req_ready <= !hold_ports && !l2req_hold && !l2req_stall;
     end
   end
 
@@ -985,6 +1043,11 @@ module srlu_tb;
     if (!absent_fills.exists(key) || fault_records_for[key] > absent_fills[key])
       bench_error($sformatf("fault record %h answers no absent fill of entry %0d", data, job.entry));
 
+    // Leave at most one record of an entry unanswered
+    foreach (fault_jobs[i])
+      if (fault_jobs[i].generation == job.generation && fault_jobs[i].entry == job.entry)
+        bench_error($sformatf("second fault record for entry %0d before its reply", job.entry));
+
     job.due = mmu_cycle + random_range(mmu_latency_min, mmu_latency_max);
     fault_jobs.push_back(job);
   endfunction
@@ -993,6 +1056,7 @@ module srlu_tb;
   function automatic void reply_to(fault_job job);
     word_version version;
     link_packet packet;
+    logic [63:0] data;
     bit error;
     version = model.current(job.word);
     if (job.generation !== expected_generation) begin
@@ -1006,7 +1070,8 @@ module srlu_tb;
       model.change_word(job.word, version.value, 1, 0, cycle, cycle);
       error = 0;
     end
-    packet = new(fault_reply_packet(job.generation, job.entry, error), 1);
+    data = fault_reply_packet(job.generation, job.entry, error);
+    packet = new(data, 1);
     rx_queue.push_back(packet);
     reply_count++;
   endfunction
@@ -1029,7 +1094,9 @@ module srlu_tb;
       mmu_reset_seen = 1;
       fault_jobs.delete();
       for (int i = rx_queue.size() - 1; i >= 0; i--) if (rx_queue[i].reply) rx_queue.delete(i);
-      if (rx_presented != null && rx_presented.reply) rx_presented = null;
+      if (rx_presented != null) begin
+        if (rx_presented.reply) rx_presented = null;
+      end
     end
     if (mmu_rst_n) mmu_reset_seen = 0;
 
@@ -1061,9 +1128,10 @@ module srlu_tb;
         end
       end
 
-      if (rx_presented == null && rx_queue.size() > 0 && !hold_ports
-          && (pressure_pause || !mmu_rx_pressure.blocked()))
-        rx_presented = rx_queue.pop_front();
+      mmu_rx_stall = mmu_rx_pressure.blocked() && !pressure_pause;
+      if (rx_presented == null) begin
+        if (rx_queue.size() > 0 && !hold_ports && !mmu_rx_stall) rx_presented = rx_queue.pop_front();
+      end
 
       if (rx_presented != null && !hold_ports) begin
         mmu_rx_valid <= 1;
@@ -1073,7 +1141,8 @@ module srlu_tb;
         mmu_rx_data <= random_64();
       end
 
-      mmu_tx_ready <= !hold_ports && !mmu_tx_hold && (pressure_pause || !mmu_tx_pressure.blocked());
+      mmu_tx_stall = mmu_tx_pressure.blocked() && !pressure_pause;
+      mmu_tx_ready <= !hold_ports && !mmu_tx_hold && !mmu_tx_stall;
     end
 
     prev_mmu_tx_valid <= mmu_tx_valid;
@@ -1125,6 +1194,7 @@ module srlu_tb;
 
   function automatic void queue_load(load_record load);
     send_queue.push_back(load);
+    queued_count++;
   endfunction
 
   // A random load over up to max_words words of a pool
@@ -1429,6 +1499,8 @@ module srlu_tb;
     $display("FIGURE hit_warps_per_cycle %0.3f", hit_rate);
     $display("FIGURE return_gbps %0.1f", return_rate * 128.0 / core_period_ns);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE sustained_from_ns %0.1f", sustained_from_ns);
+    $display("FIGURE sustained_to_ns %0.1f", sustained_to_ns);
     $display("FIGURE return_latency_cycles %0d", return_latency_max);
     if (hit_rate < 1.0) bench_error($sformatf("hit throughput %0.3f warps per cycle, below 1", hit_rate));
     if (return_rate * 128.0 / core_period_ns < 136.0) bench_error("return bandwidth below 136 GB/s");
@@ -1551,6 +1623,20 @@ module srlu_tb;
     end
     drain();
 
+    // Send a burst of packets with the link never stalled, to fill the inbound queue
+    $display("back-pressure: burst of 24 packets");
+    mmu_rx_pressure.set(0, 1);
+    begin
+      link_packet packet;
+      for (int k = 0; k < 24; k++) begin
+        if (k % 3 == 2) send_packet({4'h9, 60'(k)}, packet);
+        else send_packet(inval_word_packet(pool[k]), packet);
+      end
+      for (int n = 0; n < 40; n++) queue_load(random_load(pool, 4, 32));
+      wait_packet(packet);
+    end
+    drain();
+
     // Long stalls on single ports
     $display("back-pressure: long stalls on each port");
     set_all_pressure(10, 60);
@@ -1572,14 +1658,17 @@ module srlu_tb;
     // Fill every ticket with writebacks held, then with L1 returns held, then with the L1 port closed
     for (int variant = 0; variant < 3; variant++) begin
       int held;
+      string stalled_port;
       if (variant == 0) wb_hold = 1;
       if (variant == 1) l1_hold = 1;
       if (variant == 2) l1req_hold = 1;
       for (int n = 0; n < 80; n++) queue_load(load_over(6'($urandom % 64), hot, random_mask()));
       wait_cycles(300);
       held = loads.size();
-      $display("tables: %0d loads held with %s", held,
-               variant == 0 ? "writebacks stalled" : variant == 1 ? "L1 returns stalled" : "L1 requests stalled");
+      if (variant == 0) stalled_port = "writebacks";
+      else if (variant == 1) stalled_port = "L1 returns";
+      else stalled_port = "L1 requests";
+      $display("tables: %0d loads held with %s stalled", held, stalled_port);
       if (held < TICKETS) bench_error($sformatf("only %0d loads accepted with every ticket held", held));
       if (req_ready !== 1'b0) bench_error("req_ready high with every ticket taken");
       wb_hold = 0;
@@ -1612,31 +1701,29 @@ module srlu_tb;
     logic [39:0] base;
     base = 40'h7a_0000_0000;
     configure(base, 1);
-    for (int k = 0; k < 40; k++) pool.push_back(fresh_any());
-    for (int k = 0; k < 6; k++) model.define_word(pool[k], default_map_word(pool[k]), 0, 0);
 
     for (int round = 0; round < 3; round++) begin
       int waited;
-      set_latencies(30, 52, 40, 80, 60, 100);
+
+      // Use new words each round, six of them on absent pages, so that every neighbour owes a response
+      pool.delete();
+      for (int k = 0; k < 40; k++) pool.push_back(fresh_any());
+      for (int k = 0; k < 6; k++) model.define_word(pool[k], default_map_word(pool[k]), 0, 0);
+      set_latencies(30, 52, 60, 120, 150, 250);
       for (int n = 0; n < 150; n++) queue_load(random_load(pool, 4, 32));
 
       // Reset once the L1, the L2 and the MMU all owe a response
       waited = 0;
-      while ((l1_queue.size() == 0 || l2_queue.size() == 0 || fault_jobs.size() == 0) && waited < 2000) begin
+      while (waited < 4000 && (l1_queue.size() == 0 || l2_queue.size() == 0 || fault_jobs.size() == 0)) begin
         @(posedge core_clk);
         waited++;
       end
-      if (waited >= 2000) bench_error("responses never outstanding on all three ports before the core reset");
-      for (int k = 0; k < 6; k++) begin
-        word_t word;
-        word = fresh_any();
-        model.define_word(word, default_map_word(word), 0, 0);
-        pool[k] = word;
-      end
+      if (waited >= 4000) bench_error("responses never outstanding on all three ports before the core reset");
 
       l1_old_returns = 0;
       l2_old_fills = 0;
       mmu_old_replies = 0;
+      queued_count -= send_queue.size();
       send_queue.delete();
       queue_load(random_load(pool, 3, 32));
       core_reset(16 + round * 4, base);
@@ -1791,6 +1878,8 @@ module srlu_tb;
 
     // Check that nothing is left over
     if (loads.size() != 0) bench_error($sformatf("%0d loads never written back", loads.size()));
+    if (accepted_count != queued_count)
+      bench_error($sformatf("%0d loads offered but %0d accepted", queued_count, accepted_count));
     if (l1_queue.size() != 0 || l1_presented != null) bench_error("L1 returns left undelivered");
     if (l2_queue.size() != 0 || l2_presented != null) bench_error("L2 fills left undelivered");
     if (rx_queue.size() != 0 || rx_presented != null) bench_error("MMU packets left unsent");

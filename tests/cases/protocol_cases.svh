@@ -75,8 +75,73 @@ task automatic protocol_ticket_reuse();
   drain();
 endtask
 
+// A fill held past an invalidate of its word, which must not be installed
+task automatic protocol_stale_fill();
+  $display("protocol: stale fill held past an invalidate");
+  for (int round = 0; round < 3; round++) begin
+    word_t word;
+    load_record waiting;
+    longint settle;
+    set_latencies(4, 20, 300, 300, 4, 10);
+    word = fresh_word(round, 150 + round);
+    waiting = load_on_word(6'(round), word);
+    queue_load(waiting);
+    wait_l2_request(word, 400);
+    wait_cycles(20 * round);
+    change_word(word, ~model.current(word).value, 1, 0);
+    settle = last_packet_handshake + SETTLE_CYCLES;
+
+    // The waiting load must take the new word, since its fill arrives after the invalidate took effect
+    waiting.view_from = settle;
+    set_latencies(4, 20, 10, 20, 4, 10);
+    drain();
+    if (l2_requests[word] != 2)
+      bench_error($sformatf("word %h fetched %0d times around one invalidate, expected 2", word, l2_requests[word]));
+  end
+endtask
+
+// An invalidate between a fault record and its error reply, with a second word faulting beside it
+task automatic protocol_invalidate_in_fault();
+  word_t error_word;
+  word_t retry_word;
+  int records;
+  $display("protocol: invalidate during a fault");
+  set_latencies(4, 20, 10, 20, 100, 120);
+  error_word = fresh_any();
+  retry_word = fresh_any();
+  model.define_word(error_word, default_map_word(error_word), 0, 1);
+  model.define_word(retry_word, default_map_word(retry_word), 0, 0);
+  records = fault_record_count;
+  queue_load(load_on_word(6'd0, error_word));
+  while (fault_record_count == records) @(posedge core_clk);
+  invalidate_word(error_word);
+  queue_load(load_on_word(6'd1, retry_word));
+  queue_load(load_on_word(6'd0, error_word));
+  drain();
+endtask
+
+// A load parked with uncovered lanes, followed by loads of its own and another warp on one of its words
+task automatic protocol_picked_entry();
+  $display("protocol: picked entry keeps its place");
+  set_latencies(4, 20, 20, 30, 4, 10);
+  for (int round = 0; round < 4; round++) begin
+    word_t three[$];
+    word_t shared[$];
+    for (int k = 0; k < 3; k++) three.push_back(fresh_word(round % 4, 160 + k));
+    shared.push_back(three[1]);
+    queue_load(load_striped(6'd0, three, 0));
+    wait_cycles(round + 2);
+    queue_load(load_striped(6'd0, shared, 0));
+    queue_load(load_striped(6'd1, shared, 32));
+    drain();
+  end
+endtask
+
 task automatic run_protocol();
   configure(40'h20_0000_0000, 1);
+  protocol_stale_fill();
+  protocol_invalidate_in_fault();
+  protocol_picked_entry();
   protocol_reply_not_waiting();
   protocol_reply_old_generation();
   protocol_invalidate_error_entry();
