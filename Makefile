@@ -49,7 +49,7 @@ signoff-function:
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
 
 # Early constraints check on the placed design
-signoff-early: layout-ci
+signoff-early: layout-place
 	@echo "Running the early sign-off on the placed design"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_RESULTS)/3_place.def --out build/signoff/early
 

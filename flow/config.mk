@@ -32,11 +32,12 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Outline
-# The first synthesis gives 40,128 um2 of scan cells, taps and macros, which
-# fill 46% of a core of 87,274 um2. The die is 3.5:1, and the core origin and
-# size are whole sites (0.054 um) and rows (0.27 um).
-export CORE_AREA = 1.080 1.080 556.470 158.220
-export DIE_AREA = 0 0 557.550 159.300
+# The synthesis of the current RTL gives about 42,690 um2 of scan cells, taps
+# and macros, which fill 46% of a core of 92,729 um2 (572.40 x 162.00 um). The
+# die is 3.5:1, and the core origin and size are whole sites (0.054 um) and
+# rows (0.27 um).
+export CORE_AREA = 1.080 1.080 573.480 163.080
+export DIE_AREA = 0 0 574.560 164.160
 
 # Floorplan
 export FOOTPRINT_TCL = $(HOOKS)/pins.tcl

@@ -78,3 +78,6 @@ layout-image:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(abspath $(TECH_DIR))/asap7_tech_7m.lef \
 	LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/3_place.def LAYOUT_IMAGE=$(abspath $(LAYOUT_DIR))/srlu_placed.png \
 	openroad -exit -no_init scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(abspath $(TECH_DIR))/asap7_tech_7m.lef LAYOUT_RESOLUTION=0.8 \
+	LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/3_place.def LAYOUT_IMAGE=$(abspath $(LAYOUT_DIR))/srlu_placed_small.png \
+	openroad -exit -no_init scripts/layout_image.tcl

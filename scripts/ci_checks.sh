@@ -34,8 +34,8 @@ verdict_ok() {
 
 check function   make --no-print-directory signoff-function
 check synthesis  make --no-print-directory synth
-check equivalence make --no-print-directory equivalence
 check placement  make --no-print-directory layout-ci
+check equivalence make --no-print-directory equivalence EQ_NETLIST=build/layout/results/asap7/srlu/base/3_place.v
 check early      make --no-print-directory signoff-early
 
 echo "=== summary"
