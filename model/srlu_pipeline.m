@@ -13,6 +13,7 @@ const
   COMPARE_AGAIN_AT_C6: true;
   PICKED_STAYS_QUEUED: true;
   KEEP_RESIDENT_MASK: true;
+  FULL_WAITS_FOR_FREE: true;
 
 type
   load_t: 0..LOADS-1;
@@ -40,6 +41,7 @@ type
     unresolved: array [lane_t] of boolean;
     resident: array [lane_t] of boolean;
     waits: array [entry_t] of boolean;
+    full: boolean;
     older: array [load_t] of boolean;
     ready: boolean;
   end;
@@ -146,13 +148,34 @@ begin
   return true;
 end;
 
+function waits_any(l: load_t): boolean;
+begin
+  for e: entry_t do
+    if queue[l].waits[e] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function table_free(): boolean;
+begin
+  for e: entry_t do
+    if entries[e].state = FREE then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function ready_now(l: load_t): boolean;
 begin
   if !queue[l].queued | queue[l].picked then
     return false;
   end;
   if any_unresolved(l) then
-    return waits_arrived(l) & (LOOKUP_IGNORES_ORDER | oldest_of_warp(l));
+    return waits_arrived(l) & (LOOKUP_IGNORES_ORDER | oldest_of_warp(l))
+      & (!FULL_WAITS_FOR_FREE | waits_any(l) | !queue[l].full | table_free());
   end;
   return older_all_picked(l);
 end;
@@ -231,6 +254,7 @@ var unresolved: array [lane_t] of boolean;
 var resident: array [lane_t] of boolean;
 var pass_resident: array [lane_t] of boolean;
 var waits: array [entry_t] of boolean;
+var full: boolean;
 var found: boolean;
 var done: boolean;
 begin
@@ -239,6 +263,7 @@ begin
   for e: entry_t do
     waits[e] := false;
   end;
+  full := false;
 
   -- carry earlier passes
   for i: lane_t do
@@ -271,7 +296,9 @@ begin
         resident[i] := true;
         pass_resident[i] := true;
       case R_WAIT:
-        waits[pipe[STAGES].entry[i]] := true;
+        if entries[pipe[STAGES].entry[i]].state = PENDING then
+          waits[pipe[STAGES].entry[i]] := true;
+        end;
       case R_MISS:
         found := false;
         if COMPARE_AGAIN_AT_C6 then
@@ -279,7 +306,7 @@ begin
             if entries[e].state != FREE then
               if entries[e].word = w then
                 found := true;
-                waits[e] := true;
+                waits[e] := entries[e].state = PENDING;
               end;
             end;
           end;
@@ -294,6 +321,9 @@ begin
             end;
             waits[e] := true;
           end;
+        end;
+        if !found then
+          full := true;
         end;
       else
       end;
@@ -344,6 +374,7 @@ begin
   queue[l].unresolved := unresolved;
   queue[l].resident := resident;
   queue[l].waits := waits;
+  queue[l].full := full;
 end;
 
 ruleset position: 0..LOADS-1; second_word: word_t do
@@ -413,10 +444,17 @@ ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean do
     & (!evict | exists w: word_t do bank[w] endexists)
   ==>
   var parked_first: boolean;
+  var hold: boolean;
+  var next_ready: array [load_t] of boolean;
   var can_issue: boolean;
   var chosen: slot_load_t;
   var enter: slot_load_t;
   begin
+    -- compute the ready bits from the state at the clock edge
+    for l: load_t do
+      next_ready[l] := ready_now(l);
+    end;
+
     -- drain C7 into the L1
     if l1_ready & c7_count > 0 then
       c7_count := c7_count - 1;
@@ -434,9 +472,10 @@ ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean do
       resolve(can_issue, parked_first);
     end;
 
-    -- P0 picks the oldest ready entry unless a first park takes the address SRAMs
+    -- A first park takes the address SRAMs, so a read waiting in P1 holds and no new pick is made.
+    hold := parked_first & p1 != LOADS;
     chosen := LOADS;
-    if !parked_first then
+    if !hold then
       for l: load_t do
         if queue[l].ready then
           if forall k: load_t do !(queue[k].ready & queue[l].older[k]) endforall then
@@ -480,8 +519,12 @@ ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean do
     if enter != LOADS then
       grant_slot(1);
     end;
-    p2 := p1;
-    p1 := chosen;
+    if hold then
+      p2 := LOADS;
+    else
+      p2 := p1;
+      p1 := chosen;
+    end;
 
     -- accept a new request into C0
     if request & c0 = LOADS then
@@ -511,7 +554,7 @@ ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean do
 
     -- register the ready bits for the next pick
     for l: load_t do
-      queue[l].ready := ready_now(l);
+      queue[l].ready := next_ready[l] & l != chosen;
     end;
   end;
 endruleset;
