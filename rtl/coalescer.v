@@ -32,7 +32,11 @@ module coalescer #(
     output reg  [31:0]     c3_lookup,
     output reg  [31:0]     c3_covered,
     output reg  [3:0]      c3_slot_valid,
-    output reg  [103:0]    c3_slot_word
+    output reg  [103:0]    c3_slot_word,
+
+    // C3 miss table compare
+    output reg  [3:0]      mt_lookup_valid,
+    output reg  [103:0]    mt_lookup_word
 );
 
     integer bank;
@@ -195,13 +199,17 @@ module coalescer #(
     end
 
     // Register the C3 stage
+    // The miss table gets its own copy of the slot words, placed beside it at the west end. The table's compare
+    // and the return of its data to the banks then have C3 to themselves.
     always @(posedge clk) begin
         if (core_reset) begin
-            c3_valid      <= 1'b0;
-            c3_slot_valid <= 4'd0;
+            c3_valid        <= 1'b0;
+            c3_slot_valid   <= 4'd0;
+            mt_lookup_valid <= 4'd0;
         end else begin
-            c3_valid      <= c2_valid;
-            c3_slot_valid <= lookup_enable;
+            c3_valid        <= c2_valid;
+            c3_slot_valid   <= lookup_enable;
+            mt_lookup_valid <= lookup_enable;
         end
     end
 
@@ -220,7 +228,8 @@ module coalescer #(
         c3_addr      <= c2_addr;
         c3_lookup    <= c2_lookup;
         c3_covered   <= covered;
-        c3_slot_word <= c2_word;
+        c3_slot_word   <= c2_word;
+        mt_lookup_word <= c2_word;
     end
 
 endmodule

@@ -99,6 +99,8 @@ module miss_table (
     reg  [1:0]    slot_state;
     reg  [7:0]    free_left;
     reg  [7:0]    allocate_onehot [0:3];
+    reg  [7:0]    free_onehot [0:3];
+    reg  [1:0]    rank;
     reg  [7:0]    allocated;
     reg           found;
 
@@ -159,18 +161,32 @@ module miss_table (
         end
     end
 
+    // Find the first four free entries, from registers only
+    always @(*) begin
+        free_left = 8'd0;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            free_left[entry] = (state[entry] == FREE);
+        end
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            free_onehot[slot] = 8'd0;
+            for (entry = 7; entry >= 0; entry = entry - 1) begin
+                if (free_left[entry]) begin
+                    free_onehot[slot] = 8'd1 << entry;
+                end
+            end
+            free_left = free_left & ~free_onehot[slot];
+        end
+    end
+
     // Compare again at C6 and allocate a free entry for each word still missing
-    // Slots hold distinct words, so each allocation takes its own entry in the same cycle.
+    // Slots hold distinct words, so each missing word takes the free entry of its rank among the missing slots.
     always @(*) begin
         alloc_found = 4'd0;
         alloc_entry = 12'd0;
         alloc_state = 8'd0;
         allocated = 8'd0;
-        for (entry = 0; entry < 8; entry = entry + 1) begin
-            free_left[entry] = (state[entry] == FREE);
-        end
+        rank = 2'd0;
         for (slot = 0; slot < 4; slot = slot + 1) begin
-            allocate_onehot[slot] = 8'd0;
             found = 1'b0;
             slot_state = SLOT_WAIT;
             for (entry = 0; entry < 8; entry = entry + 1) begin
@@ -186,16 +202,17 @@ module miss_table (
                     end
                 end
             end
+            allocate_onehot[slot] = 8'd0;
             if (alloc_valid[slot] & ~found) begin
-                for (entry = 7; entry >= 0; entry = entry - 1) begin
-                    if (free_left[entry]) begin
-                        allocate_onehot[slot] = 8'd1 << entry;
+                allocate_onehot[slot] = free_onehot[rank];
+                rank = rank + 2'd1;
+                for (entry = 0; entry < 8; entry = entry + 1) begin
+                    if (allocate_onehot[slot][entry]) begin
                         alloc_entry[3 * slot +: 3] = entry[2:0];
                     end
                 end
                 found = |allocate_onehot[slot];
                 slot_state = SLOT_WAIT;
-                free_left = free_left & ~allocate_onehot[slot];
             end
             alloc_found[slot] = alloc_valid[slot] & found;
             alloc_state[2 * slot +: 2] = slot_state;
@@ -246,7 +263,8 @@ module miss_table (
         end
     end
 
-    assign request_load = (~request_held | request_sent) & (|request_candidates);
+    // Load a request only into an empty register, to keep l2req_ready off the entry state
+    assign request_load = ~request_held & (|request_candidates);
     assign request_sent = l2req_valid & l2req_ready;
 
     // Offer the next fault record

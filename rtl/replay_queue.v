@@ -23,6 +23,7 @@ module replay_queue (
     input  wire            c6_first,
     input  wire [5:0]      c6_ticket,
     input  wire [5:0]      c6_warp,
+    input  wire [5:0]      c5_warp,
     input  wire [1535:0]   c6_addr,
     input  wire            may_park,
     output wire            c6_oldest,
@@ -61,6 +62,7 @@ module replay_queue (
     wire [63:0]   older_warp [0:63];
 
     reg  [63:0]   warp_match;
+    reg  [63:0]   c5_match;
     reg  [63:0]   blocked;
     reg  [63:0]   head;
     reg  [63:0]   condition;
@@ -73,7 +75,7 @@ module replay_queue (
 
     wire          insert;
     reg           insert_late;
-    reg  [5:0]    insert_ticket;
+    reg  [63:0]   insert_onehot;
     reg  [63:0]   insert_older;
     reg  [63:0]   insert_older_warp;
     wire          sram_write;
@@ -82,14 +84,27 @@ module replay_queue (
     wire          sram_enable;
     wire [5:0]    sram_address;
     wire [63:0]   park_onehot;
-    wire [63:0]   insert_onehot;
+    wire [63:0]   settled;
     wire [63:0]   leave_onehot;
+    wire [63:0]   c6_onehot;
+    wire          stage_clk;
+
+    // staged fields of the load that was at C6 in the cycle before
+    reg           stage_valid;
+    reg  [63:0]   stage_onehot;
+    reg  [5:0]    stage_warp;
+    reg  [15:0]   stage_dest;
+    reg  [31:0]   stage_unresolved;
+    reg  [31:0]   stage_resident;
+    reg  [7:0]    stage_wait;
+    reg           stage_full;
     wire [63:0]   entry_clk;
     wire          order_clk;
 
     assign insert        = park_valid & park_first;
     assign park_onehot   = park_valid ? (64'd1 << park_ticket) : 64'd0;
-    assign insert_onehot = insert_late ? (64'd1 << insert_ticket) : 64'd0;
+    assign settled       = queued & ~insert_onehot;
+    assign c6_onehot     = c6_valid ? (64'd1 << c6_ticket) : 64'd0;
     assign leave_onehot  = leave_valid ? (64'd1 << leave_ticket) : 64'd0;
 
     // Pick the oldest ready entry
@@ -123,8 +138,8 @@ module replay_queue (
     always @(*) begin
         arrived = entry_filled | entry_error;
         for (index = 0; index < 64; index = index + 1) begin
-            head[index] = ~|(queued & older_warp[index]);
-            blocked[index] = |(queued & older_warp[index] & ~picked);
+            head[index] = ~|(settled & older_warp[index]);
+            blocked[index] = |(settled & older_warp[index] & ~picked);
             if (|unresolved[index]) begin
                 condition[index] = ~|(wait_on[index] & ~arrived) & (|wait_on[index] | ~full[index] | table_free);
             end else begin
@@ -137,7 +152,7 @@ module replay_queue (
         if (core_reset) begin
             ready <= 64'd0;
         end else begin
-            ready <= queued & ~picked & condition & ~(grant & {64{pick_enable}});
+            ready <= settled & ~stage_onehot & ~picked & condition & ~(grant & {64{pick_enable}});
         end
     end
 
@@ -153,23 +168,24 @@ module replay_queue (
     end
 
     // Insert a first park into the order rows one cycle late
-    // The park decision is the end of the C6 path, so the rows take a registered copy. In the cycle between, the new
-    // entry is not ready and no row has cleared its column yet, which can only make an order check more cautious.
+    // The park decision is the end of the C6 path, so the rows take a registered copy. While its row is written, the
+    // new entry is left out of the order checks and cannot become ready, which is exact because it is the youngest.
     always @(posedge clk) begin
         if (core_reset) begin
-            insert_late <= 1'b0;
+            insert_late   <= 1'b0;
+            insert_onehot <= 64'd0;
         end else begin
-            insert_late <= insert;
+            insert_late   <= insert;
+            insert_onehot <= insert ? park_onehot : 64'd0;
         end
     end
 
     always @(posedge clk) begin
-        insert_ticket     <= park_ticket;
         insert_older      <= queued;
         insert_older_warp <= warp_match;
     end
 
-    // Keep each entry's fields
+    // Clock the order rows only on an insert
     clock_gate u_order_gate (
         .clk         (clk),
         .enable      (insert_late),
@@ -177,12 +193,42 @@ module replay_queue (
         .gated_clk   (order_clk)
     );
 
+    // Stage the fields of the load at C6 and write them into its entry a cycle later
+    // The staged load is written whether it parked or not, so the park decision reaches only the stage register. While
+    // it is written, the entry cannot become ready, and the stage's waits still hold their miss entries.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            stage_valid  <= 1'b0;
+            stage_onehot <= 64'd0;
+        end else begin
+            stage_valid  <= c6_valid;
+            stage_onehot <= c6_onehot;
+        end
+    end
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (c6_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_warp       <= park_warp;
+        stage_dest       <= park_dest;
+        stage_unresolved <= park_unresolved;
+        stage_resident   <= park_resident;
+        stage_wait       <= park_wait;
+        stage_full       <= park_full;
+    end
+
+    // Keep each entry's fields and order rows
     genvar entry;
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
             clock_gate u_entry_gate (
                 .clk         (clk),
-                .enable      (park_onehot[entry]),
+                .enable      (stage_onehot[entry]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk[entry])
             );
@@ -195,12 +241,12 @@ module replay_queue (
             reg           full_field;
 
             always @(posedge entry_clk[entry]) begin
-                warp_field       <= park_warp;
-                dest_field       <= park_dest;
-                unresolved_field <= park_unresolved;
-                resident_field   <= park_resident;
-                wait_field       <= park_wait;
-                full_field       <= park_full;
+                warp_field       <= stage_warp;
+                dest_field       <= stage_dest;
+                unresolved_field <= stage_unresolved;
+                resident_field   <= stage_resident;
+                wait_field       <= stage_wait;
+                full_field       <= stage_full;
             end
 
             assign warp[entry]       = warp_field;
@@ -229,10 +275,24 @@ module replay_queue (
         end
     endgenerate
 
-    // Match the warp of the load at C6
+    // Match the warp of the load at C5, for its order check at C6
+    // The compare is registered, so it adds the park and the leave of the load now at C6, and takes the warp of the
+    // entry being written from the stage.
     always @(*) begin
         for (index = 0; index < 64; index = index + 1) begin
-            warp_match[index] = queued[index] & (warp[index] == c6_warp);
+            if (stage_onehot[index]) begin
+                c5_match[index] = queued[index] & (stage_warp == c5_warp);
+            end else begin
+                c5_match[index] = queued[index] & (warp[index] == c5_warp);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            warp_match <= 64'd0;
+        end else begin
+            warp_match <= (c5_match | (park_onehot & {64{c6_warp == c5_warp}})) & ~leave_onehot;
         end
     end
 
@@ -243,7 +303,7 @@ module replay_queue (
 
     // Hold miss entries that a queued load still waits on
     always @(*) begin
-        waited_entries = 8'd0;
+        waited_entries = stage_valid ? stage_wait : 8'd0;
         for (index = 0; index < 64; index = index + 1) begin
             if (queued[index]) begin
                 waited_entries = waited_entries | wait_on[index];

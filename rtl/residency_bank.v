@@ -58,7 +58,8 @@ module residency_bank #(
     reg           bank_hit;
     reg  [63:0]   table_word;
     reg  [63:0]   bank_word;
-    reg  [7:0]    compare_set;
+    reg           compare_valid0;
+    reg           compare_valid1;
 
     // Leave the upper half of the tag row as zero padding
     /* verilator lint_off UNUSEDSIGNAL */
@@ -198,15 +199,19 @@ module residency_bank #(
         end
     end
 
+    // Read the valid bits with the SRAMs
+    // No valid bit can change between C2 and C3 of a lookup, because maintenance only writes them at the end of
+    // a busy cycle, and a busy bank takes no lookup. Reading them in C2 keeps the 256-way select out of C3.
     always @(posedge clk) begin
         if (lookup_enable) begin
-            compare_set <= lookup_set;
+            compare_valid0 <= valid_way0[lookup_set];
+            compare_valid1 <= valid_way1[lookup_set];
         end
     end
 
     // Compare tags and select the way
-    wire hit0 = valid_way0[compare_set] & (tag_read_data[15:0] == lookup_tag);
-    wire hit1 = valid_way1[compare_set] & (tag_read_data[31:16] == lookup_tag);
+    wire hit0 = compare_valid0 & (tag_read_data[15:0] == lookup_tag);
+    wire hit1 = compare_valid1 & (tag_read_data[31:16] == lookup_tag);
     wire [63:0] hit_word = hit1 ? data_read_data[127:64] : data_read_data[63:0];
 
     // Register the bank result

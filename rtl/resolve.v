@@ -23,7 +23,6 @@ module resolve (
 
     // miss table state and C6 allocation
     input  wire [7:0]      entry_pending,
-    input  wire [7:0]      entry_error,
     output reg  [3:0]      alloc_valid,
     output wire [103:0]    alloc_word,
     input  wire [3:0]      alloc_found,
@@ -98,7 +97,9 @@ module resolve (
     assign alloc_word = c6_slot_word;
 
     // Decide each slot from its C3 result and the table as it stands now
-    // A slot that waited at C3 is checked again here, because its entry may have been filled or refused since.
+    // Only a hit or an error at C3 resolves a slot. A slot that waited or missed at C3 waits on its entry while that is
+    // PENDING or FAULT, and otherwise replays at once and finds the entry's new state at C3. This keeps the miss table
+    // off the lane status and issue logic.
     always @(*) begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
             slot_resolved[slot] = 1'b0;
@@ -115,17 +116,11 @@ module resolve (
                 end
                 SLOT_WAIT: begin
                     entry = c6_slot_entry[3 * slot +: 3];
-                    slot_resolved[slot] = entry_error[entry];
-                    slot_fault[slot] = entry_error[entry];
                     slot_wait_onehot[slot][entry] = entry_pending[entry];
                 end
                 default: begin
                     entry = alloc_entry[3 * slot +: 3];
-                    if (alloc_found[slot]) begin
-                        slot_resolved[slot] = (alloc_state[2 * slot +: 2] == SLOT_ERROR);
-                        slot_fault[slot] = (alloc_state[2 * slot +: 2] == SLOT_ERROR);
-                        slot_wait_onehot[slot][entry] = (alloc_state[2 * slot +: 2] == SLOT_WAIT);
-                    end
+                    slot_wait_onehot[slot][entry] = alloc_found[slot] & (alloc_state[2 * slot +: 2] == SLOT_WAIT);
                 end
             endcase
             if (~c6_slot_valid[slot]) begin
@@ -173,7 +168,7 @@ module resolve (
                     end
                 end
             end
-            pass_resident[lane] = resolved[lane] & (lane_status == STATUS_RESIDENT);
+            pass_resident[lane] = c6_lookup[lane] & (~cfg_map_enable | (c6_covered[lane] & c6_tile[lane] & c6_slot_valid[lane_slot] & (c6_slot_state[2 * lane_slot +: 2] == SLOT_HIT)));
             st_write_data[2 * lane +: 2] = lane_status;
             if (resolved[lane] | (c6_first & ~c6_lookup[lane])) begin
                 st_write_mask[2 * lane +: 2] = 2'b11;

@@ -145,6 +145,8 @@ module srlu #(
     wire [31:0]     c3_covered;
     wire [3:0]      c3_slot_valid;
     wire [103:0]    c3_slot_word;
+    wire [3:0]      mt_lookup_valid;
+    wire [103:0]    mt_lookup_word;
     wire [3:0]      mt_match;
     wire [11:0]     mt_entry;
     wire [7:0]      mt_state;
@@ -266,30 +268,32 @@ module srlu #(
     coalescer #(
         .LOOKUP_SLOTS (LOOKUP_SLOTS)
     ) u_coalescer (
-        .clk            (core_clk),
-        .core_reset     (core_reset),
-        .scan_en        (scan_en),
-        .cfg_map_enable (cfg_map_enable),
-        .pass_valid     (pass_valid),
-        .pass_first     (pass_first),
-        .pass_ticket    (pass_ticket),
-        .pass_warp      (pass_warp),
-        .pass_dest      (pass_dest),
-        .pass_addr      (pass_addr),
-        .pass_lookup    (pass_lookup),
-        .bank_busy      (bank_busy),
-        .lookup_enable  (lookup_enable),
-        .lookup_set     (lookup_set),
-        .c3_valid       (c3_valid),
-        .c3_first       (c3_first),
-        .c3_ticket      (c3_ticket),
-        .c3_warp        (c3_warp),
-        .c3_dest        (c3_dest),
-        .c3_addr        (c3_addr),
-        .c3_lookup      (c3_lookup),
-        .c3_covered     (c3_covered),
-        .c3_slot_valid  (c3_slot_valid),
-        .c3_slot_word   (c3_slot_word)
+        .clk             (core_clk),
+        .core_reset      (core_reset),
+        .scan_en         (scan_en),
+        .cfg_map_enable  (cfg_map_enable),
+        .pass_valid      (pass_valid),
+        .pass_first      (pass_first),
+        .pass_ticket     (pass_ticket),
+        .pass_warp       (pass_warp),
+        .pass_dest       (pass_dest),
+        .pass_addr       (pass_addr),
+        .pass_lookup     (pass_lookup),
+        .bank_busy       (bank_busy),
+        .lookup_enable   (lookup_enable),
+        .lookup_set      (lookup_set),
+        .c3_valid        (c3_valid),
+        .c3_first        (c3_first),
+        .c3_ticket       (c3_ticket),
+        .c3_warp         (c3_warp),
+        .c3_dest         (c3_dest),
+        .c3_addr         (c3_addr),
+        .c3_lookup       (c3_lookup),
+        .c3_covered      (c3_covered),
+        .c3_slot_valid   (c3_slot_valid),
+        .c3_slot_word    (c3_slot_word),
+        .mt_lookup_valid (mt_lookup_valid),
+        .mt_lookup_word  (mt_lookup_word)
     );
 
     // Bank maintenance takes one operation at a time
@@ -489,7 +493,6 @@ module srlu #(
         .cfg_map_enable   (cfg_map_enable),
         .core_generation  (core_generation),
         .entry_pending    (entry_pending),
-        .entry_error      (entry_error),
         .alloc_valid      (alloc_valid),
         .alloc_word       (alloc_word),
         .alloc_found      (alloc_found),
@@ -540,6 +543,7 @@ module srlu #(
         .c6_first         (c6_first),
         .c6_ticket        (c6_ticket),
         .c6_warp          (c6_warp),
+        .c5_warp          (c5_warp),
         .c6_addr          (c6_addr),
         .may_park         (may_park),
         .c6_oldest        (c6_oldest),
@@ -564,8 +568,8 @@ module srlu #(
         .core_generation  (core_generation),
         .mmu_down         (mmu_down),
         .cfg_map_base     (cfg_map_base),
-        .mt_lookup_valid  (c3_slot_valid),
-        .mt_lookup_word   (c3_slot_word),
+        .mt_lookup_valid  (mt_lookup_valid),
+        .mt_lookup_word   (mt_lookup_word),
         .mt_match         (mt_match),
         .mt_entry         (mt_entry),
         .mt_state         (mt_state),
