@@ -1,5 +1,7 @@
 // Load unit reference model
 
+`timescale 1ns/1ps
+
 package srlu_model;
 
   localparam int LANES = 32;
@@ -11,7 +13,7 @@ package srlu_model;
   localparam int LOOKUP_SLOTS = 4;
 
   // Settling time of a configuration packet, counted from its link handshake
-  localparam int SETTLE_CYCLES = 64;
+  localparam longint SETTLE_CYCLES = 64;
 
   // Lane status codes
   localparam logic [1:0] STATUS_RESIDENT = 2'b00;
@@ -173,7 +175,8 @@ package srlu_model;
     word_version history[word_t][$];
     enable_version enable_history[$];
     longint mmu_reset_begin[$];
-    longint mmu_reset_end[$];
+    longint mmu_reset_release[$];
+    longint fetches[word_t][$];
 
     function new();
       enable_version first;
@@ -232,9 +235,22 @@ package srlu_model;
       enable_history[enable_history.size() - 1].settle_cycle = settle;
     endfunction
 
-    function void note_mmu_reset(longint begin_cycle, longint end_cycle);
+    function void note_mmu_reset(longint begin_cycle, longint release_cycle);
       mmu_reset_begin.push_back(begin_cycle);
-      mmu_reset_end.push_back(end_cycle);
+      mmu_reset_release.push_back(release_cycle);
+    endfunction
+
+    // Note each fetch of a word, which shows that no entry holds it in error any more
+    function void note_fetch(word_t word, longint cycle);
+      fetches[word].push_back(cycle);
+    endfunction
+
+    function longint next_fetch(word_t word, longint after);
+      longint cycles[$];
+      if (!fetches.exists(word)) return NEVER;
+      cycles = fetches[word];
+      foreach (cycles[i]) if (cycles[i] > after) return cycles[i];
+      return NEVER;
     endfunction
 
     function bit word_version_visible(word_t word, int index, longint accepted, longint written);
@@ -249,9 +265,19 @@ package srlu_model;
       return 1;
     endfunction
 
-    function bit mmu_reset_during(longint accepted, longint written);
-      foreach (mmu_reset_begin[i]) begin
-        if (mmu_reset_begin[i] <= written && mmu_reset_end[i] >= accepted) return 1;
+    // Find a link reset that met the word's page absent, while an entry it turned to error may still hold the word.
+    // The entry is held until its waiters have replayed, which has no fixed bound, so the next fetch of the word ends it.
+    function bit mmu_reset_fault(word_t word, longint accepted, longint written);
+      longint absent_from;
+      longint absent_to;
+      foreach (mmu_reset_begin[r]) begin
+        if (mmu_reset_begin[r] > written || next_fetch(word, mmu_reset_release[r]) < accepted) continue;
+        for (int i = 0; i < history[word].size(); i++) begin
+          if (history[word][i].present) continue;
+          absent_from = history[word][i].begin_cycle;
+          absent_to = (i + 1 < history[word].size()) ? history[word][i + 1].begin_cycle : NEVER;
+          if (absent_from <= mmu_reset_release[r] && absent_to >= mmu_reset_begin[r]) return 1;
+        end
       end
       return 0;
     endfunction
@@ -262,7 +288,6 @@ package srlu_model;
       word_t word;
       logic [5:0] tile;
       bit enabled_seen;
-      bit absent_seen;
       word_version version;
       map_word_t value;
 
@@ -284,19 +309,17 @@ package srlu_model;
       word = word_of(address);
       tile = tile_of(address);
       touch(word);
-      absent_seen = 0;
       for (int i = 0; i < history[word].size(); i++) begin
         version = history[word][i];
         if (!word_version_visible(word, i, accepted, written)) continue;
         value = version.value;
-        if (!version.present) absent_seen = 1;
         if (!version.present && version.error_reply) allowed[STATUS_FAULT] = 1;
         else if (value[tile]) allowed[STATUS_RESIDENT] = 1;
         else allowed[STATUS_NONRESIDENT] = 1;
       end
 
-      // Waiters on a reply lost to a link reset resolve as fault
-      if (absent_seen && mmu_reset_during(accepted, written)) allowed[STATUS_FAULT] = 1;
+      // Allow fault where a link reset turned the word's entry to error, even for loads that come while it is held
+      if (mmu_reset_fault(word, accepted, written)) allowed[STATUS_FAULT] = 1;
       return allowed;
     endfunction
 

@@ -290,6 +290,7 @@ module srlu_tb;
   int l2_peak_outstanding;
   int l2_old_fills;
   int l2_request_count;
+  bit l2req_taken;
   int absent_fill_count;
 
   // MMU model
@@ -460,6 +461,7 @@ module srlu_tb;
     l2_peak_outstanding = 0;
     l2_old_fills = 0;
     l2_request_count = 0;
+    l2req_taken = 0;
     absent_fill_count = 0;
 
     rx_presented = null;
@@ -529,7 +531,8 @@ module srlu_tb;
 
       // Allow no unknown control output once reset has acted
       if ($isunknown({req_ready, l1ret_ready, l2fill_ready, wb_valid, l1req_valid, l2req_valid}))
-        bench_error("unknown valid or ready on a core port");
+        bench_error($sformatf("unknown valid or ready: req_ready %b l1ret_ready %b l2fill_ready %b wb_valid %b l1req_valid %b l2req_valid %b",
+                              req_ready, l1ret_ready, l2fill_ready, wb_valid, l1req_valid, l2req_valid));
 
       // Hold valid and payload until the handshake
       if (!in_reset() && since_reset >= 1) begin
@@ -654,8 +657,8 @@ module srlu_tb;
     // Keep each warp's order on the L1 port
     if (warp_l1_order[load.warp].size() == 0 || warp_l1_order[load.warp][0] != id) begin
       bench_error($sformatf("warp %0d sent load %0d to the L1 ahead of load %0d", load.warp, id,
-                            warp_l1_order[load.warp].size() ? warp_l1_order[load.warp][0] : -1));
-      foreach (warp_l1_order[load.warp][i])
+                            warp_l1_order[load.warp].size() > 0 ? warp_l1_order[load.warp][0] : -1));
+      for (int i = 0; i < warp_l1_order[load.warp].size(); i++)
         if (warp_l1_order[load.warp][i] == id) begin
           warp_l1_order[load.warp].delete(i);
           break;
@@ -712,7 +715,7 @@ module srlu_tb;
 
     // Write back each warp's loads in request order
     position = -1;
-    foreach (warp_order[load.warp][i])
+    for (int i = 0; i < warp_order[load.warp].size(); i++)
       if (warp_order[load.warp][i] == id) begin
         position = i;
         break;
@@ -727,7 +730,8 @@ module srlu_tb;
 
     lane_errors = model.check_writeback(load, wb_status, wb_data, cycle, report);
     if (lane_errors != 0)
-      bench_error($sformatf("load %0d warp %0d: %0d bad lanes, first %s", id, load.warp, lane_errors, report));
+      bench_error($sformatf("load %0d warp %0d accepted at cycle %0d: %0d bad lanes, first %s", id, load.warp,
+                            load.accepted, lane_errors, report));
 
     for (int i = 0; i < LANES; i++) begin
       status_count[wb_status[2*i +: 2]]++;
@@ -818,7 +822,7 @@ module srlu_tb;
 
     // Keep each warp's order
     warp = l1req_tag[21:16];
-    entry.due = cycle + random_range(l1_latency_min, l1_latency_max);
+    entry.due = cycle + longint'(random_range(l1_latency_min, l1_latency_max));
     if (entry.due < l1_last_due[warp]) entry.due = l1_last_due[warp];
     l1_last_due[warp] = entry.due;
     l1_queue.push_back(entry);
@@ -903,7 +907,7 @@ module srlu_tb;
     entry.id = l2req_id;
     entry.word = offset[28:3];
     entry.sent = cycle;
-    entry.due = cycle + random_range(l2_latency_min, l2_latency_max);
+    entry.due = cycle + longint'(random_range(l2_latency_min, l2_latency_max));
     version = model.current(entry.word);
     entry.value = version.value;
     entry.absent = !version.present;
@@ -926,6 +930,7 @@ module srlu_tb;
     end
     if (outstanding > l2_peak_outstanding) l2_peak_outstanding = outstanding;
 
+    model.note_fetch(entry.word, cycle);
     if (l2_requests.exists(entry.word)) l2_requests[entry.word]++;
     else l2_requests[entry.word] = 1;
     l2_request_count++;
@@ -956,7 +961,7 @@ module srlu_tb;
 
   function automatic void note_l2_fill(l2_request entry);
     longint key;
-    key = {entry.id, entry.word};
+    key = longint'({entry.id, entry.word});
     if (entry.id[3] !== expected_generation) l2_old_fills++;
     if (entry.absent) begin
       absent_fill_count++;
@@ -975,7 +980,14 @@ module srlu_tb;
         l2_presented = null;
       end
 
-      if (l2req_valid === 1'b1 && l2req_ready) take_l2_request();
+      // Expect a cycle without a fetch after each one
+      if (l2req_taken && l2req_valid === 1'b1 && !in_reset())
+        bench_error("L2 request offered in the cycle after a handshake");
+      l2req_taken = 0;
+      if (l2req_valid === 1'b1 && l2req_ready) begin
+        take_l2_request();
+        l2req_taken = 1;
+      end
 
       l2fill_stall = l2fill_pressure.blocked() && !pressure_pause;
       if (l2_presented == null) begin
@@ -1029,7 +1041,7 @@ module srlu_tb;
     job.generation = data[59];
     job.entry = data[58:56];
     job.word = data[25:0];
-    key = {job.generation, job.entry, job.word};
+    key = longint'({job.generation, job.entry, job.word});
     fault_record_count++;
 
     if (data[63:60] !== OP_FAULT_RECORD || data[55:26] !== 0)
@@ -1048,7 +1060,7 @@ module srlu_tb;
       if (fault_jobs[i].generation == job.generation && fault_jobs[i].entry == job.entry)
         bench_error($sformatf("second fault record for entry %0d before its reply", job.entry));
 
-    job.due = mmu_cycle + random_range(mmu_latency_min, mmu_latency_max);
+    job.due = mmu_cycle + longint'(random_range(mmu_latency_min, mmu_latency_max));
     fault_jobs.push_back(job);
   endfunction
 
@@ -1156,9 +1168,9 @@ module srlu_tb;
 
   function automatic load_record new_load(logic [5:0] warp);
     load_record load;
-    while (loads.exists(next_id) || next_id == 0) next_id = (next_id + 1) & 16'hffff;
+    while (loads.exists(next_id) || next_id == 0) next_id = (next_id + 1) % 65536;
     load = new(next_id);
-    next_id = (next_id + 1) & 16'hffff;
+    next_id = (next_id + 1) % 65536;
     load.warp = warp;
     return load;
   endfunction
@@ -1207,7 +1219,7 @@ module srlu_tb;
   endfunction
 
   int fresh_tag;
-  initial fresh_tag = 16'h0100;
+  initial fresh_tag = 256;
 
   // A word no case has used, in a chosen bank and set
   function automatic word_t fresh_word(int bank, int set);
@@ -1442,7 +1454,7 @@ module srlu_tb;
     @(negedge mmu_clk);
     mmu_rst_n = 1;
     last_mmu_reset_release = cycle;
-    model.note_mmu_reset(fall, cycle + 200);
+    model.note_mmu_reset(fall, cycle);
     start_first_watch();
     hold_ports = 0;
   endtask
@@ -1499,9 +1511,11 @@ module srlu_tb;
     $display("FIGURE hit_warps_per_cycle %0.3f", hit_rate);
     $display("FIGURE return_gbps %0.1f", return_rate * 128.0 / core_period_ns);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE return_latency_cycles %0d", return_latency_max);
+
+    // Mark the sustained window for the power run
     $display("FIGURE sustained_from_ns %0.1f", sustained_from_ns);
     $display("FIGURE sustained_to_ns %0.1f", sustained_to_ns);
-    $display("FIGURE return_latency_cycles %0d", return_latency_max);
     if (hit_rate < 1.0) bench_error($sformatf("hit throughput %0.3f warps per cycle, below 1", hit_rate));
     if (return_rate * 128.0 / core_period_ns < 136.0) bench_error("return bandwidth below 136 GB/s");
     if (hit_latency_max > 8) bench_error($sformatf("hit latency %0d cycles, above 8", hit_latency_max));
@@ -1530,6 +1544,12 @@ module srlu_tb;
         for (int way = 0; way < 4; way++) pool.push_back(fresh_word(bank, set));
     for (int k = 0; k < 40; k++) scattered.push_back(make_word(16'hff00 + 16'(k), 8'($urandom), 2'(k)));
     foreach (scattered[i]) pool.push_back(scattered[i]);
+
+    // Include the lowest and highest word indices, which a register left at zero or ones would name
+    for (int bank = 0; bank < 4; bank++) begin
+      pool.push_back(make_word(16'h0000, 8'h00, 2'(bank)));
+      pool.push_back(make_word(16'hffff, 8'hff, 2'(bank)));
+    end
 
     $display("misses: %0d words, four tags a set", pool.size());
     set_latencies(2, 52, 2, 60, 4, 20);
@@ -1570,7 +1590,7 @@ module srlu_tb;
              pool.size());
     set_latencies(2, 40, 2, 30, 2, 40);
 
-    // Load only error words, then a resident word beside an error word
+    // Load only error words, then a present word beside an error word
     queue_load(load_over(6'd1, error_words, 32'hffff_ffff));
     begin
       load_record load;
@@ -1604,7 +1624,7 @@ module srlu_tb;
     word_t pool[$];
     configure(40'h00_0000_8000, 1);
     for (int k = 0; k < 64; k++) pool.push_back(fresh_any());
-    for (int k = 0; k < 4; k++) model.define_word(pool[k], default_map_word(pool[k]), 0, k % 2);
+    for (int k = 0; k < 4; k++) model.define_word(pool[k], default_map_word(pool[k]), 0, k % 2 == 1);
     set_latencies(1, 52, 1, 40, 1, 30);
     set_all_pressure(35, 12);
 
@@ -1709,6 +1729,7 @@ module srlu_tb;
       pool.delete();
       for (int k = 0; k < 40; k++) pool.push_back(fresh_any());
       for (int k = 0; k < 6; k++) model.define_word(pool[k], default_map_word(pool[k]), 0, 0);
+      for (int bank = 0; bank < 4; bank++) pool.push_back(make_word(16'h0000, 8'h00, 2'(bank)));
       set_latencies(30, 52, 60, 120, 150, 250);
       for (int n = 0; n < 150; n++) queue_load(random_load(pool, 4, 32));
 
@@ -1791,6 +1812,7 @@ module srlu_tb;
     review_invalidate_after_fill();
     review_invalidate_all();
     review_invalidate_hot_word();
+    review_invalidate_storm();
     review_invalidate_fault();
   endtask
 
@@ -1842,7 +1864,6 @@ module srlu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    #0;
     $display("run %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
 
     // Offer a load and a packet in the first cycle after power-on

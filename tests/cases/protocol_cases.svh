@@ -1,6 +1,6 @@
 // Link protocol cases
 
-// Send an error reply to every entry, which the unit must drop
+// Send a reply to every entry, which the unit must drop
 task automatic stray_replies(bit generation, bit error);
   link_packet packet;
   for (int entry = 0; entry < MISS_ENTRIES; entry++)
@@ -15,10 +15,12 @@ task automatic protocol_reply_not_waiting();
   set_latencies(4, 20, 100, 120, 4, 10);
   stray_replies(expected_generation, 1);
   for (int k = 0; k < 6; k++) words.push_back(fresh_any());
+  queue_load(load_on_word(6'd0, words[0]));
   for (int n = 0; n < 12; n++) queue_load(random_load(words, 3, 16));
   wait_l2_request(words[0], 400);
   wait_cycles(10);
   stray_replies(expected_generation, 1);
+  stray_replies(expected_generation, 0);
   drain();
 endtask
 
@@ -137,11 +139,25 @@ task automatic protocol_picked_entry();
   end
 endtask
 
+// Many loads over more uncached words than the table holds, some on absent pages
+task automatic protocol_table_full();
+  word_t words[$];
+  $display("protocol: table full with waiters and faults");
+  set_latencies(4, 30, 20, 60, 20, 60);
+  for (int k = 0; k < 90; k++) begin
+    words.push_back(fresh_any());
+    if (k % 9 == 0) model.define_word(words[k], default_map_word(words[k]), 0, k % 18 == 0);
+  end
+  for (int n = 0; n < 100; n++) queue_load(random_load(words, 3, 64));
+  drain();
+endtask
+
 task automatic run_protocol();
   configure(40'h20_0000_0000, 1);
   protocol_stale_fill();
   protocol_invalidate_in_fault();
   protocol_picked_entry();
+  protocol_table_full();
   protocol_reply_not_waiting();
   protocol_reply_old_generation();
   protocol_invalidate_error_entry();

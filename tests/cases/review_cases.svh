@@ -63,13 +63,14 @@ task automatic review_bank_pair();
   word_t single[$];
   $display("review 2: two words in one bank ahead of a hit of the same warp");
   set_latencies(4, 20, 8, 20, 4, 10);
-  for (int cached = 1; cached >= 0; cached--) begin
+  for (int pass = 0; pass < 2; pass++) begin
     pair.delete();
     single.delete();
     pair.push_back(fresh_word(2, 10));
     pair.push_back(fresh_word(2, 11));
     single.push_back(fresh_word(0, 12));
-    if (cached) begin
+    // Run once with the words cached and once with them missing
+    if (pass == 0) begin
       warm(pair);
       warm(single);
     end
@@ -157,7 +158,7 @@ task automatic review_mixed_lanes();
     word_t missing;
     map_word_t hit_value;
     map_word_t miss_value;
-    missing = fresh_word(variant % 2 ? 3 : 2, 51 + variant);
+    missing = fresh_word(variant % 2 == 1 ? 3 : 2, 51 + variant);
     if (variant == 4) model.define_word(missing, default_map_word(missing), 0, 0);
     hit_value = model.current(cached[0]).value;
     miss_value = model.current(missing).value;
@@ -177,7 +178,7 @@ task automatic review_mixed_lanes();
       default: begin
         load.mask = 32'hffff_ffff;
         for (int i = 0; i < LANES; i++)
-          load.address[i] = make_address(i % 2 ? missing : cached[0], 6'($urandom), 16'($urandom));
+          load.address[i] = make_address(i % 2 == 1 ? missing : cached[0], 6'($urandom), 16'($urandom));
       end
     endcase
     queue_load(load);
@@ -242,6 +243,7 @@ task automatic review_invalidate_all();
   // Invalidate everything with fetches outstanding
   set_latencies(4, 30, 100, 140, 4, 10);
   for (int k = 0; k < 6; k++) missing.push_back(fresh_any());
+  queue_load(load_on_word(6'd0, missing[0]));
   for (int n = 0; n < 12; n++) queue_load(random_load(missing, 3, 32));
   wait_l2_request(missing[0], 400);
   wait_cycles(10);
@@ -268,6 +270,36 @@ task automatic review_invalidate_hot_word();
   drain();
 endtask
 
+// Finding 7: back-to-back invalidates of changed words while fills keep the banks busy
+task automatic review_invalidate_storm();
+  word_t cached[$];
+  word_t missing[$];
+  link_packet packets[$];
+  $display("review 7: invalidates among fills");
+  set_latencies(4, 20, 2, 10, 4, 10);
+  for (int k = 0; k < 32; k++) cached.push_back(fresh_word(k % 4, 170 + k / 4));
+  for (int k = 0; k < 48; k++) missing.push_back(fresh_word(k % 4, 180 + k / 4));
+  warm(cached);
+  for (int n = 0; n < 60; n++) queue_load(random_load(missing, 4, 64));
+  wait_cycles(20);
+
+  // Queue every invalidate at once, then settle each word at its own handshake
+  for (int k = 0; k < 32; k += 2) begin
+    link_packet packet;
+    model.change_word(cached[k], ~model.current(cached[k]).value, 1, 0, cycle, NEVER);
+    send_packet(inval_word_packet(cached[k]), packet);
+    packets.push_back(packet);
+  end
+  for (int n = 0; n < 40; n++) queue_load(random_load(cached, 4, 64));
+  foreach (packets[i]) begin
+    wait_packet(packets[i]);
+    model.settle_word(cached[2 * i], packets[i].handshake + SETTLE_CYCLES);
+  end
+  wait_settled();
+  for (int n = 0; n < 60; n++) queue_load(random_load(cached, 4, 64));
+  drain();
+endtask
+
 // An invalidate of a word whose entry waits for the MMU
 task automatic review_invalidate_fault();
   $display("review 7: invalidate of a word waiting for a fault reply");
@@ -276,7 +308,7 @@ task automatic review_invalidate_fault();
     word_t word;
     int records;
     word = fresh_any();
-    model.define_word(word, default_map_word(word), 0, round);
+    model.define_word(word, default_map_word(word), 0, round == 1);
     records = fault_record_count;
     for (int k = 0; k < 4; k++) queue_load(load_on_word(6'(k), word));
     while (fault_record_count == records) @(posedge core_clk);
