@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked from the specification and the plan alone. Each finding below
 comes with a case that fails under the plan as it stood. The plan was fixed as
 the table states, and the last column names the test or run that covers the
-case. Bench runs are named by their ``+test`` plusarg.
+case. Bench runs are named by their ``+test`` plusarg. "Passes" means that the
+run has ended in its pass line on the integrated RTL. The run records keep the
+latest result of each run.
 
 Findings
 --------
@@ -30,8 +32,8 @@ Findings
        whatever the warp's order. The order rule gates only the issue to the
        L1.
      - Bench run ``test=review`` (gather pair), which must complete. The
-       pipeline model with the miss table smaller than a warp's words. Not yet
-       run on the RTL.
+       pipeline model with the miss table smaller than a warp's words. Both
+       pass.
    * - 2
      - A load is held in C0 while its first pass covers only some of its
        words, and the next load of the same warp, already in C1, reaches C6
@@ -43,8 +45,8 @@ Findings
        replay through the queue. The hit path is a single-pass load, and
        ``hit_latency_cycles`` is measured on those.
      - Bench run ``test=review`` (two loads of one warp, the first touching
-       two words in one bank). Placed timing of C1 and C2. Not yet run on the
-       RTL or placed.
+       two words in one bank), which passes. Placed timing of C1 and C2, which
+       is not closed yet.
    * - 3
      - A fill into way 1 overwrites way 0, because the bank macros have no
        write mask. Reusing the row read at lookup would undo a later
@@ -53,8 +55,8 @@ Findings
      - A fill reads the set and writes it back with one way replaced, in two
        adjacent cycles with no lookup in that bank. A single-word invalidate
        does the same on the tags.
-     - Bench run ``test=review`` (way fill beside a hot word). Not yet run on
-       the RTL.
+     - Bench run ``test=review`` (way fill beside a hot word), which
+       passes.
    * - 4
      - Four back-to-back warps that miss on one word all pass C3 before the
        first allocation at C6 is visible, and four L2 fetches go out for one
@@ -63,8 +65,8 @@ Findings
      - The miss table is compared again at C6 for allocation, against the
        entries allocated in the cycles before as well.
      - Bench run ``test=review`` (back-to-back misses to one word), and the
-       bench's check of one fetch per word in flight in every run. Not yet
-       run on the RTL.
+       bench's check of one fetch per word in flight in every run. Both
+       pass.
    * - 5
      - If a picked load stops counting as parked, a younger load of its warp
        issues first. If it counts until C6, the warp drains one load every
@@ -75,7 +77,7 @@ Findings
        issue pass is ready once every older entry of its warp has been picked,
        and at C6 a load issues only as its warp's oldest entry.
      - The bench's per-warp order check on every L1 request and writeback, in
-       every run. The pipeline model. Not yet run on the RTL.
+       every run. The pipeline model. Both pass.
    * - 6
      - Lane 0 hits on the first pass and lane 1 resolves on the replay, but
        only lane 1 goes to the L1. The return merge then writes lane 0 back as
@@ -84,8 +86,8 @@ Findings
      - Each replay queue entry keeps a 32-bit resident mask, which is joined
        with the pass's resident lanes in the L1 request.
      - Bench run ``test=review`` (one lane hitting and one missing in one
-       load), with the L1 mask and the written-back data checked. Not yet run
-       on the RTL.
+       load), with the L1 mask and the written-back data checked, which
+       passes.
    * - 7
      - An invalidate misses a word that a filled miss table entry still holds.
        The held copy keeps matching lookups and sends an unmapped tile to the
@@ -96,7 +98,7 @@ Findings
        meanwhile is not installed.
      - Bench run ``test=invalidates`` (before the fill, between fill and
        replay, ``INVAL_ALL``, a hot word and an entry waiting on the MMU). The
-       message model. Not yet run on the RTL.
+       message model. Both pass.
    * - 8
      - A reset of the MMU side of the inbound FIFO at pointer 5 lets the core
        see eleven entries in an eight-entry FIFO, and the mirror case sends
@@ -108,8 +110,8 @@ Findings
        leave reset. An MMU reset alone resolves the lanes that wait on the MMU
        as fault.
      - Bench runs ``test=core_reset`` and ``test=mmu_reset``, each with a
-       transfer waiting on every port as the reset ends. The sign-off
-       crossings check. Not yet run on the RTL.
+       transfer waiting on every port as the reset ends, which pass. The
+       sign-off crossings check, which has not run yet.
    * - 9
      - After a core reset alone, a ticket and a miss table entry are reused,
        and the L1 return, fill or MMU reply to a request made before the reset
@@ -120,7 +122,7 @@ Findings
        Responses of the old generation are dropped.
      - Bench run ``test=core_reset``, which resets the core while the L1, the
        L2 and the MMU all owe a response and delivers them after the reset.
-       The message model. Not yet run on the RTL.
+       The message model. Both pass.
    * - 10
      - A ticket is held for 12 cycles plus the L1's latency, so 64 tickets
        give full return bandwidth only while the L1 answers within 52 cycles.
@@ -128,7 +130,7 @@ Findings
      - The interface specification states the bound as a condition on the L1,
        and the bench's L1 model keeps to it.
      - ``return_gbps`` in bench run ``test=workload``, which prints the L1
-       model's latency. Not yet run on the RTL.
+       model's latency. It passes.
    * - 11
      - The inner address SRAMs cannot sit under their lanes, and the status
        table does not fit a 25 um band unrotated.
@@ -136,8 +138,8 @@ Findings
      - The tags of two banks stack in one 84 um column to shorten the bank
        span. The floorplan states the order, offsets and orientations, and the
        status table sits unrotated in the macro band.
-     - The floorplan picture and the floorplan check in CI. Not yet run on
-       the real netlist.
+     - The floorplan picture and the floorplan check in CI, which passes on
+       the placed design.
    * - 12
      - The plan's reason for registered ready and valid was wrong, because the
        request-to-writeback pair leaves 159.5 ps.
@@ -145,7 +147,8 @@ Findings
      - The rule stands, because the L1 return to L1 request pair leaves
        19.5 ps and the L1 return to writeback pair 64.5 ps. The figures were
        corrected.
-     - Port timing at the slow corner in the first placed run. Not yet run.
+     - Port timing at the slow corner in the placed runs. Placed timing is
+       not closed yet.
 
 Recomputed without a fault
 --------------------------
@@ -155,8 +158,48 @@ return bandwidth, the 3-cycle return path and the port budgets, and found no
 fault. It reached no conclusion on the IR drop or the grid track use, for want
 of a power figure.
 
-Since then the plan has derived the grid's track share (21.8% on M6 and on
-M7), and the south edge's pin count was corrected from 2,684 to 2,686, because
-finding 9 widened the L1 tag by one bit on each of ``l1req_tag`` and
-``l1ret_tag``. The IR drop and the measured track share stay open until the
-first routed run.
+Since then the plan has derived the grid's track share (at most 21.1% on M6
+and 26.7% on M7), and the south edge's pin count was corrected from 2,684 to
+2,686, because finding 9 widened the L1 tag by one bit on each of
+``l1req_tag`` and ``l1ret_tag``. The IR drop and the measured track share
+stay open until the first routed run.
+
+The first synthesis found 124,837 instances and about 19,000 um² of cells,
+against the 52,000 instances and 11,000 um² that the plan had estimated. The
+review had no way to check those estimates. The outline was recomputed from the
+synthesized cells, and the size stands as an open item in the plan.
+
+Found after the review
+----------------------
+
+The first bench runs on the integrated RTL found a fault in a rule that the
+plan had left to the implementation. It changes the replay rules, so it is
+kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - All eight miss table entries are filled and 64 loads are parked. Loads
+       whose lanes found the table full are ready for replay at once, so the
+       oldest of them return from C6 about 8 cycles after each pick, still
+       the oldest, and take every pick. The loads that wait on the filled
+       entries are never picked, no entry is released, and no load completes.
+     - serious
+     - A load whose lanes found the table full, and that waits on no entry,
+       is ready for its next lookup pass only once an entry is free. A load
+       that waits on entries is ready once they have all been filled or have
+       failed.
+     - Bench runs ``test=misses`` and ``test=random``, which stopped on their
+       watchdog under the old rule and pass with the fix, and bench run
+       ``test=protocol`` (table full with waiters and faults). The pipeline
+       model holds the new rule, but at a size that runs within five minutes
+       it cannot show the livelock under the old rule.
+
+This change has not yet had a review of its own.

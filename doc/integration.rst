@@ -6,13 +6,14 @@ flat on ASAP7 with seven metal layers. You place one instance in each shader
 core, in the long, narrow slot between the address stage and the L1. The
 block's ports, their meaning and the conditions that its neighbours must keep
 are given in the interface specification. Its outline, pin placement, grid and
-feed points are derived in the plan.
+feed points are derived in the plan. The die is 557.55 x 159.30 um, sized from
+the first synthesis, and it is fixed at RTL freeze.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout. None of them is kept in
-the repository.
+The views are built by make from a clean checkout, and none of them is kept in
+the repository. They are not built yet, because no routed layout exists.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +70,7 @@ Pins
      - M4
 
 The lane buses are sliced along the long edges, so lane i's bits of all four
-lane buses sit in the same slice of about 14.7 um, lane 0 at the west end. If
+lane buses sit in the same slice of about 17.4 um, lane 0 at the west end. If
 you place the address stage and the L1 with the same lane order, the wires to
 the block stay short and do not cross.
 
@@ -113,7 +114,7 @@ Power
 -----
 
 The block has one supply net, ``VDD``, and one ground net, ``VSS``. Both are
-reached on M7, on vertical straps of 0.544 um at a pair pitch of 7.04 um. The
+reached on M7, on vertical straps of 0.544 um at a pair pitch of 5.76 um. The
 block expects the chip's bumps to land on its M7 straps at the feed points that
 the plan lists under Feed points, at a 50 um pitch for each rail. The block's
 static drop is measured from those points down to its cells and held within 3%

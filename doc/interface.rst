@@ -197,7 +197,8 @@ L1 request out
      - out
      - 32
      - core
-     - Lanes to be read, which are the lanes of status 00 and no others. Can be empty.
+     - Lanes to be read, which are the lanes of status 00 and no others.
+       Can be empty.
    * - ``l1req_tag``
      - out
      - 29
@@ -549,12 +550,15 @@ word is installed in the cache and the waiting lanes are replayed. A waiting
 load counts as replayed once its replay pass has left C6 after the fill, and
 the entry is freed when each load that waited on it has been replayed.
 
-Fills and invalidates reach the banks in the order in which the miss table
-accepted them. ``l2fill_ready`` stays low while an earlier bank update is still
-pending.
+The miss table sends at most one fetch every two cycles, and ``l2req_valid``
+is low for at least one cycle after each handshake. Fills and invalidates reach
+the banks in the order in which the miss table accepted them.
+``l2fill_ready`` stays low while an earlier bank update is still pending.
 
-When the miss table is full, a lane that needs a new entry stays unresolved and
-is retried. This changes only the latency.
+When the miss table is full, a lane that needs a new entry stays unresolved.
+If its load waits on no other entry, it makes its next lookup pass once an
+entry is free. A load that waits on entries makes its next pass once all of
+them have been filled or have failed. This changes only the latency.
 
 Absent map pages
 ~~~~~~~~~~~~~~~~
@@ -649,9 +653,17 @@ resource. Where the order is free, your testbench must accept either outcome.
    * - ``INVAL_ALL``
      - Every cached word is dropped at once, and each miss table entry is
        treated as for ``INVAL_WORD`` on its own word.
+   * - More missing words than free miss table entries
+     - Lanes that find the table full wait until an entry is free, and then
+       look their words up again. Only the latency changes.
    * - ``SET_ENABLE`` and loads in flight
      - Free per lane for loads accepted less than 64 cycles after the packet's
        handshake.
+   * - ``SET_BASE`` and fetches
+     - A fetch already sent keeps its address. The ``INVAL_ALL`` that must
+       follow the change makes those words be fetched again from the new
+       base. Loads accepted less than 64 cycles after the handshake of the
+       ``INVAL_ALL`` can resolve from either base.
    * - A park write and a replay read on the address SRAMs
      - The park write goes first and the replay waits one cycle. Only the
        latency changes.
@@ -776,7 +788,11 @@ An MMU reset with ``core_rst_n`` held high has this outcome:
   discarded. A packet that the core has already taken keeps its effect, and an
   invalidate that was waiting for the miss table still completes.
 - Each miss table entry of an absent page, whose fault record is queued or
-  already sent, goes to error, and its lanes resolve as 10.
+  already sent, goes to error, and its lanes resolve as 10. Until the entry is
+  released, a lane of a later load that looks up its word also resolves as
+  10, as after an error reply. A lane of a load accepted after the reset can
+  therefore resolve either as 10 or from the map word, and your testbench
+  must accept both.
 - All ports pause while the MMU domain is in reset. No load is lost, and
   each load accepted before the reset is written back once. A
   writeback that was offered when the reset came is offered again after it.

@@ -41,7 +41,8 @@ lanes and what it waits for has arrived, whatever its warp's other loads are
 doing. It is ready for its issue pass when all its lanes are resolved and all
 older entries of its warp have been picked. A load goes to the L1 only as the
 oldest entry of its warp still in the queue, and otherwise parks again. Lanes
-resolved earlier keep their status in the status table, and each entry keeps a
+resolved earlier keep their status in the status table, which is written on
+every pass through a mask of the lanes resolved in that pass. Each entry keeps a
 32-bit mask of its resident lanes for the final L1 request.
 
 A map word that misses takes one of eight miss table entries, which sends one
@@ -49,20 +50,28 @@ L2 fetch. The table is compared at C3 for lookups and again at C6 for
 allocation, so that loads in C4 to C6 join an entry allocated after their own
 C3. A fill is written into its bank and also held in the entry until each load
 waiting on it has been replayed once. Lookups compare against the miss table as
-well, so that a replayed lane cannot miss again on a word evicted in between.
-Because the bank SRAMs have no write mask, a fill reads the set and writes it back
-with one way replaced in two adjacent cycles, and the bank takes no lookup in
-those two cycles. A single-word invalidate does the same on the tag SRAM. Valid
-bits are kept in 2,048 flip-flops, so that a core reset or ``INVAL_ALL`` clears
-them in one cycle. A fill of a word that the set already holds replaces it in
-place. Otherwise an invalid way is replaced first, and else the way named by
-the bank's toggle bit, which flips at each eviction. Only one fill or
-invalidate works on the banks at a time.
+well, so that a replayed lane cannot miss again on a word evicted in between. A
+word that missed at C3 and finds its entry in error at the C6 compare is not
+resolved in that pass, and its lanes resolve as fault on the next pass.
+
+A load whose lanes find the table full, and that waits on no entry, is ready
+again once an entry is free. If such loads were ready at once, the oldest of
+them would take every pick, and the loads whose replays release the entries
+would starve.
+
+Because the bank SRAMs have no write mask, a fill reads the set and writes it
+back with one way replaced in two adjacent cycles, and the bank takes no lookup
+in those two cycles. A single-word invalidate does the same on the tag SRAM.
+Only one fill or invalidate works on the banks at a time. A fill of a word that
+the set already holds replaces it in place. Otherwise an invalid way is
+replaced first, and else the way named by the bank's toggle bit, which flips at
+each eviction. Valid bits are kept in 2,048 flip-flops, so that a core reset or
+``INVAL_ALL`` clears them in one cycle.
 
 The fault path, the invalidate rules and the reset rules are given in the
 interface specification. They were model-checked in two Murphi models before
-the replay queue and miss table RTL was written. The models' notes (Protocol
-models) give their sizes, the rules that their counterexamples fixed, and what
+the replay queue and miss table RTL was written. The notes titled Protocol
+models give their sizes, the rules that their counterexamples fixed, and what
 each model leaves out.
 
 Pipeline
@@ -88,13 +97,16 @@ stages, but no stage may be added. The bench measures the figure
      - ``coalescer``
    * - C2
      - All lanes compared with the chosen words, up to ``LOOKUP_SLOTS`` slots
-       granted, uncovered lanes marked, set index sent to the bank SRAMs
+       granted, uncovered lanes marked, set index sent to the bank SRAMs,
+       valid bits read
      - ``coalescer``, ``bank_crossbar``
    * - C3
      - Tag and data read (218 ps), tag compare, way select, miss table compare
+       from the coalescer's own copy of the slot words
      - ``residency_bank``, ``miss_table``
    * - C4
-     - Bank words and hits driven along the long axis to the lane groups
+     - Choice between the bank word and the miss table word, bank words and
+       hits driven along the long axis to the lane groups
      - ``bank_crossbar``
    * - C5
      - Each lane takes its slot's word and tile bit
@@ -119,10 +131,19 @@ The replay pick (``replay_queue``) works from ready bits registered the cycle
 before. An age matrix of 64 entries picks the oldest ready entry and clears its
 ready bit in the same cycle (P0). The address SRAMs are read at the picked row
 (P1), and the replay enters C1 while C0 holds (P2). The address SRAMs have one
-port. A park write at C6 takes it, and the pick waits a cycle. The pick loop
-is estimated at about 730 ps at the slow corner, which leaves about 180 ps of
-the 909.5 ps that remain after the setup uncertainty. It is the tightest loop
-in the design.
+port. A first pass that may park writes its addresses into its row at C6, from
+the C6 registers, whether or not it parks in the end. In a cycle with such a
+write, a read waiting in P1 waits a cycle and no new pick is made. The write
+enable is a simple condition (an uncovered lane, a slot that did not hit, C7
+full or an older load of the warp in the queue), so that the long C6 decision
+does not reach the six macros, which span most of the long axis.
+
+The age order is kept as two 64-bit rows for each entry, one of the entries
+parked before it and one of those of its warp. The rows take a registered copy
+of a first park one cycle later, so that the park decision does not fan out to
+the 8,192 order flops in the C6 cycle. The pick loop was estimated at about
+730 ps at the slow corner, which leaves about 180 ps of the 909.5 ps that
+remain after the setup uncertainty. It is the tightest loop in the design.
 
 Derived rates
 ~~~~~~~~~~~~~
@@ -369,25 +390,25 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized so that the cells after scan insertion and the macros fill
-46% of it, at an aspect ratio of 3.5:1. With an estimate of about
-11,000 um² of cells, the area is (11,000 + 18,232) / 0.46 = 63,548 um², and a
-core of that area is sqrt(63,548 x 3.5) = 471.6 um long and 471.6 / 3.5 =
-134.7 um high. The cell area is an estimate until the first synthesis gives the
-real figure. The outline is then recomputed by the same rule and frozen at RTL
-freeze.
+The core is sized so that the cells after scan insertion, the taps and the
+macros fill 46% of it, at an aspect ratio of 3.5:1. The plan first estimated
+about 11,000 um² of cells, which gave a core of about 471 x 135 um. The first
+synthesis has about 19,000 um² of cells, and after the scan flops are swapped
+in the cells, taps and macros take 40,128 um². The core therefore holds
+40,128 / 0.46 = 87,235 um², and a core of that area at 3.5:1 is
+sqrt(87,235 x 3.5) = 552.6 um long and 157.9 um high.
 
 The floorplan rounds the outline to whole sites (0.054 um) and rows (0.27 um)
-and keeps 3.5:1 on the die. The die is 476.28 x 136.08 um, and the core
-is 474.12 x 133.92 um with its lower-left corner at (1.08, 1.08). That core
-holds 63,494 um², of which the estimated cells and macros fill 46.0%.
+and keeps 3.5:1 on the die. The die is 557.55 x 159.30 um, and the core is
+555.39 x 157.14 um (87,274 um²) with its lower-left corner at (1.08, 1.08).
+The outline is frozen at RTL freeze.
 
 Bands
 ~~~~~
 
 The datapath is sliced by lane along the long axis. Lane i's request,
 writeback, L1 request and L1 return bits sit in the same slice of
-474.12 / 32 = 14.8 um on both long edges, with lane 0 at the west end. The core
+555.39 / 32 = 17.4 um on both long edges, with lane 0 at the west end. The core
 has three horizontal bands.
 
 .. list-table::
@@ -398,14 +419,14 @@ has three horizontal bands.
      - Height
      - Contents
    * - North
-     - 24.5 um
+     - 36.1 um
      - Request port, coalescer, writeback register
    * - Middle
      - 85 um
      - The 16 macros, the bank compare logic in the channels, the replay
        queue, resolve, miss table and MMU side
    * - South
-     - 24.5 um
+     - 36.1 um
      - Lane select, L1 request register, return merge
 
 Macros
@@ -421,76 +442,62 @@ the west edge and MY on the east edge) and not turned by 90 degrees.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 10 38
+   :widths: 36 30 34
 
    * - West to east
      - Macro
-     - Orient
-     - Gap to the next
-   * - End column (miss table logic)
+     - Orientation
+   * - West end column (miss table logic)
      -
      -
-     - 21.6 um, what the order leaves, half at each end
-   * - Address SRAM 0
+   * - Address SRAMs 0, 1 and 2
      - ``fakeram7_64x256``
-     - R0
-     - 2 um, back to back
-   * - Address SRAM 1
-     - ``fakeram7_64x256``
-     - MY
-     - 16.2 um channel
-   * - Address SRAM 2
-     - ``fakeram7_64x256``
-     - R0
-     - 2 um
+     - MY, MY, R0
    * - Bank 0 data
      - ``fakeram_256x128``
      - MY
-     - 16.2 um channel, bank 0
    * - Tags, bank 0 above and bank 1 below
      - ``fakeram_256x64`` x 2
      - R0 above, MY below
-     - 16.2 um channel, bank 1
    * - Bank 1 data
      - ``fakeram_256x128``
      - R0
-     - 26 um centre gap, with the status table
+   * - Centre gap, with the status table
+     - ``fakeregfile_64x64``
+     - R0
    * - Bank 2 data
      - ``fakeram_256x128``
      - MY
-     - 16.2 um channel, bank 2
    * - Tags, bank 2 above and bank 3 below
      - ``fakeram_256x64`` x 2
      - R0 above, MY below
-     - 16.2 um channel, bank 3
    * - Bank 3 data
      - ``fakeram_256x128``
      - R0
-     - 2 um
-   * - Address SRAM 3
+   * - Address SRAMs 3, 4 and 5
      - ``fakeram7_64x256``
+     - MY, R0, MY
+   * - Fault queue, under address SRAM 5
+     - ``fakeregfile_64x64``
      - MY
-     - 16.2 um channel
-   * - Address SRAM 4
-     - ``fakeram7_64x256``
-     - R0
-     - 2 um
-   * - Address SRAM 5, fault queue below it
-     - ``fakeram7_64x256``, ``fakeregfile_64x64``
-     - MY
-     - 21.6 um end column (MMU link)
+   * - East end column (MMU link)
+     -
+     -
 
-The bank span is 100.3 um of macros and 90.8 um of channels, 191.1 um in all.
-A channel that pins face is 16.2 um wide, so that its rows stay longer than
-14 um inside the 1 um row halos, because shorter rows beside a macro get no
-tap. The status table stands unrotated at the south edge of the macro band in
-the centre gap, near the ``l1ret_tag`` pins. It is 28 um high, which is why it
-cannot sit in a port band. The fault queue stands under address SRAM 5 at the
-east end, by the MMU pins.
+The bank channels are 16.5 um wide and the centre gap 26 um, so the span is
+100.3 + 4 x 16.5 + 26 = 192.3 um, centred on the core. A channel that pins face
+is 16.5 um wide so that its rows stay longer than 14 um inside the 1 um row
+halos, because shorter rows beside a macro get no tap. Macros back to back
+stand at least 2 um apart. The miss table logic is fenced into the west end
+column beside the L2 pins. The status table stands unrotated at the south edge
+of the macro band in the centre gap, near the ``l1ret_tag`` pins. It is 28 um
+high, which is why it first did not fit a port band. The fault queue stands
+under address SRAM 5, east edges flush, by the MMU pins.
 
-SRAM k stores lanes 16k/3 to 16(k+1)/3, whose centre lies (16k + 8) / 3 slices
-from the west end of the core. Address SRAMs 0 and 5 sit over their lanes, 1
-and 4 about 45 um from them and 2 and 3 about 75 um. The replay read has a whole
+Address SRAM k holds lane address bits 256k to 256k + 255, so its lanes centre
+on lane (256k + 128) / 48. Each address SRAM stands as near that as the bank
+span and its neighbours allow. SRAMs 0 and 5 sit over their lanes, 1 and 4
+about 26 um from them, and 2 and 3 about 69 um. The replay read has a whole
 cycle (P1) for that distance.
 
 Pins
@@ -510,26 +517,26 @@ Pins
        ``scan_en`` at the centre
      - 2,707
      - M5
-     - 259.9 of 474.1 um
+     - 259.9 of 555.4 um
    * - South
      - L1 request out, L1 return in
      - 2,686
      - M5
-     - 257.9 of 474.1 um
+     - 257.9 of 555.4 um
    * - West
      - L2 map port, ``scan_in``
      - 133
      - M4
-     - 12.8 of 133.9 um
+     - 12.8 of 157.1 um
    * - East
      - MMU link, ``mmu_clk``, ``mmu_rst_n``, ``scan_out``
      - 150
      - M4
-     - 14.4 of 133.9 um
+     - 14.4 of 157.1 um
 
 A pin takes two tracks, which is 0.096 um on both M4 and M5. On the north edge
 a lane slice carries 48 address bits, 1 mask bit, 32 data bits and 2 status
-bits, which is 83 pins or 8.0 um of its 14.8 um. The south edge needs 82 pins a
+bits, which is 83 pins or 8.0 um of its 17.4 um. The south edge needs 82 pins a
 slice. The warp, destination, tag and handshake pins fill the free ends of the
 slices next to the centre. The end pins are centred on the macro band. The
 south edge has two pins more than first counted, because the L1 tag grew to
@@ -539,11 +546,11 @@ Routing margins
 ~~~~~~~~~~~~~~~
 
 The request and return buses cross the short dimension. Over the macros only
-M5 and M7 run north to south. A lane slice has 14.8 / 0.048 = 308 M5 tracks,
-less the straps over the macros, and 14.8 / 0.064 = 231 M7 tracks, of which the
-grid leaves 78%. That is about 490 tracks before the M5 straps. The lane's
-crossing wires (48 address bits south, 32 data and 2 status bits north, and the
-mask) take about 83 of them, or 17%.
+M5 and M7 run north to south. A lane slice has 17.4 / 0.048 = 361 M5 tracks,
+less the straps over the macros, and 17.4 / 0.064 = 271 M7 tracks, of which
+the grid leaves at least 73%. That is about 560 tracks before the M5 straps.
+The lane's crossing wires (48 address bits south, 32 data and 2 status bits
+north, and the mask) take about 83 of them, or 15%.
 
 The bank broadcast at C4 runs east to west on M4 and M6 and is the main
 routing risk, because the grid shares M6. It carries, for each of the
@@ -581,8 +588,8 @@ pins to M6. The feed points land on M7.
    * - M7
      - vertical
      - 0.544 um
-     - 7.04 um (110 tracks)
-     - 24 in 110 tracks, 21.8%
+     - 5.76 um (90 tracks)
+     - 24 in 90 tracks, 26.7%
    * - M5
      - vertical
      - 0.12 um
@@ -595,17 +602,18 @@ A strap of width w therefore takes a band of w + 2 x (0.072 + 0.016) um. For
 the 0.544 um M7 strap (the widest entry of the kit's width table) that band is
 0.72 um and holds at most 12 tracks of 0.064 um, and a pair takes 24. For the
 0.288 um M6 strap the band is 0.464 um and holds at most 8 tracks, and a pair
-takes 16. Both layers stay more than 8 points below the limit of 30%. Each M6
+takes 16. M7 stays at least 3.3 points and M6 8.9 points below the limit of
+30%. Each M6
 strap lies centred on a rail of its own net and is kept to 0.288 um, because a
 wider strap would cover the other net's via stacks on the next rail. The grid
 report after the power grid step counts the share from the database by this
-rule. On the floorplan it gives 20.0% of the M7 tracks and 22.4% of the M6
+rule. On the placed design it gives 24.4% of the M7 tracks and 22.0% of the M6
 tracks, where the M6 figure also counts the pads of the via stacks. The same
 count on the routed database is the figure that stands with the sign-off
 result, and it is open until the first routed run.
 
-In die coordinates the VSS straps on M7 lie at x = 2.080 + 7.04k um and the VDD
-straps at x = 5.600 + 7.04k um. On M6 the VSS straps lie at y = 2.16 + 4.86k um
+In die coordinates the VSS straps on M7 lie at x = 2.08 + 5.76k um and the VDD
+straps at x = 4.96 + 5.76k um. On M6 the VSS straps lie at y = 2.16 + 4.86k um
 and the VDD straps at y = 4.59 + 4.86k um.
 
 The V6 cuts between M6 and M7 are spaced at 0.078 um, because the default via
@@ -633,11 +641,11 @@ the bumps lie as follows.
      - W/2 + 25 + 50k, for each whole k that falls inside the core
      - H/2 - 50, H/2, H/2 + 50
 
-For the core of 474.12 x 133.92 um that gives 27 VDD bumps at x = 37.06,
-87.06, ..., 437.06 and 30 VSS bumps at x = 12.06, 62.06, ..., 462.06, all in the
-rows y = 16.96, 66.96 and 116.96. A bump pad is taken as 16 um wide. Each
+For the core of 555.39 x 157.14 um that gives 33 VDD bumps at x = 27.695,
+77.695, ..., 527.695 and 36 VSS bumps at x = 2.695, 52.695, ..., 552.695, all in
+the rows y = 28.57, 78.57 and 128.57. A bump pad is taken as 16 um wide. Each
 bump feeds its rail's M7 straps whose centre lies within 8 um of the bump's x,
-at the bump's y. At 7.04 um between straps of one rail that is two or three
+at the bump's y. At 5.76 um between straps of one rail that is two or three
 straps a bump. The sign-off configuration lists these points in die
 coordinates for the frozen outline.
 
@@ -654,9 +662,17 @@ first routed run.
 
 The kit's RC settings give about 0.40 ohm per square on M7 and 0.38 on M6. With
 one strap of each rail in each pair pitch, each rail's grid acts as a sheet of
-about 0.40 x 7.04 / 0.544 = 5.2 ohm per square along M7 and
-0.38 x 4.86 / 0.288 = 6.4 along M6. Each of the 27 VDD bumps carries about
-1/27 of the block's current.
+about 0.40 x 5.76 / 0.544 = 4.2 ohm per square along M7 and
+0.38 x 4.86 / 0.288 = 6.4 along M6. Each of the 33 VDD bumps carries about
+1/33 of the block's current.
+
+The M7 pair pitch was first 7.04 um (21.8% of the tracks at most). A
+static-drop estimate by the router's own analysis on the placed design, at the
+slow corner with vectorless activity and these feed points, gave 3.06% on VDD
+and 2.95% on VSS at that pitch, and 2.46% and 2.63% at 5.76 um. The worst spot
+was the centre gap beside the status table. That estimate only sized the grid.
+The drop of record is the sign-off figure at its own corner and activity, which
+is open until the first routed run.
 
 Clock tree
 ----------
@@ -682,8 +698,10 @@ Wrappers for Cores, section 5.3.3, Partitioning and Ordering of Wrapper Chain
 Items.
 
 With F scan flops each chain holds F / 16, rounded up or down, and the longest
-chain may be at most 5% longer than the shortest. F comes from the first
-synthesis, and one load of the chains then takes F / 16 x 10 ns. A lockup latch
+chain may be at most 5% longer than the shortest. The first synthesis has
+36,497 registers, which gives chains of about 2,281 flops, and one load of the
+chains then takes 2,281 x 10 ns = 22.8 us. The first stitching on the placed
+design gives 2,280 to 2,283 flops a chain, with 22 lockup latches. A lockup latch
 is placed wherever a chain passes from one clock tree to the other. The
 project's own shift simulation flushes all 16 chains.
 
@@ -691,8 +709,24 @@ Synthesis and size
 ------------------
 
 Synthesis uses LVT as the base flavour, with SLVT allowed on at most 25% of the
-instances, which the project's own script counts. The planned size is 52,000
-instances with ``LOOKUP_SLOTS`` at 4. The first synthesis counts the cells, and
-the parameter is then set within 2 to 4 to come nearest that size. Until then
-the cell area, flop count, chain length, power and IR drop in this page are
-open or estimates.
+instances, which the project's own script counts. The planned size was 52,000
+instances with ``LOOKUP_SLOTS`` at 4, and the parameter was to be set within
+2 to 4 to come nearest that size once the first synthesis had counted the
+cells.
+
+The first synthesis, with ``LOOKUP_SLOTS`` at 4, gives 124,837 instances, of
+which 36,497 are registers, and 6.66% SLVT instances. Its Liberty area is
+36,824 um², of which the macros take 17,819 um², which leaves about 19,000 um²
+of cells against the 11,000 um² estimated above. The count at each value of
+the parameter is given in Team tools, under Cell counts by lookup slots. The
+parameter moves the size by 3% at most, because most of the size is in the
+stage registers of the 1,536-bit address path and the 1,024-bit data path.
+Every value is therefore more than twice the planned size and above the
+instance ceiling in the sign-off limits. ``LOOKUP_SLOTS`` stays at 4, and the
+size is an open item.
+
+The RTL has grown since then. Its latest synthesis at ``LOOKUP_SLOTS`` 4 gives
+138,284 instances and 40,985 registers, because the replay queue now keeps two
+64-bit order rows for each entry. The outline and the chain lengths in this
+page still rest on the first synthesis, and they are recomputed from the
+netlist at RTL freeze.
