@@ -6,8 +6,8 @@ flat on ASAP7 with seven metal layers. You place one instance in each shader
 core, in the long, narrow slot between the address stage and the L1. The
 block's ports, their meaning and the conditions that its neighbours must keep
 are given in the interface specification. Its outline, pin placement, grid and
-feed points are derived in the plan. The die is 557.55 x 159.30 um, sized from
-the first synthesis, and it is fixed at RTL freeze.
+feed points are derived in the plan. The die is 574.56 x 164.16 um, sized from
+the synthesis of the RTL as committed, and it is fixed at RTL freeze.
 
 Views
 -----

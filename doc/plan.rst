@@ -393,14 +393,16 @@ Outline
 The core is sized so that the cells after scan insertion, the taps and the
 macros fill 46% of it, at an aspect ratio of 3.5:1. The plan first estimated
 about 11,000 um² of cells, which gave a core of about 471 x 135 um. The first
-synthesis has about 19,000 um² of cells, and after the scan flops are swapped
-in the cells, taps and macros take 40,128 um². The core therefore holds
-40,128 / 0.46 = 87,235 um², and a core of that area at 3.5:1 is
-sqrt(87,235 x 3.5) = 552.6 um long and 157.9 um high.
+synthesis of the RTL as committed has about 21,000 um² of cells, and after the
+scan flops are swapped in the cells, taps and macros take about 42,690 um². The
+core therefore holds 42,690 / 0.46 = 92,804 um². With the die at 3.5:1 and a
+margin of 1.08 um on each side, the core height h solves
+(3.5 (h + 2.16) - 2.16) h = 92,804, which gives h = 162.07 um.
 
 The floorplan rounds the outline to whole sites (0.054 um) and rows (0.27 um)
-and keeps 3.5:1 on the die. The die is 557.55 x 159.30 um, and the core is
-555.39 x 157.14 um (87,274 um²) with its lower-left corner at (1.08, 1.08).
+and keeps 3.5:1 on the die. The die is 574.56 x 164.16 um, and the core is
+572.40 x 162.00 um (92,729 um², 600 rows of 10,600 sites) with its lower-left
+corner at (1.08, 1.08). The floorplan check reads 46.0% at the floorplan.
 The outline is frozen at RTL freeze.
 
 Bands
@@ -408,7 +410,7 @@ Bands
 
 The datapath is sliced by lane along the long axis. Lane i's request,
 writeback, L1 request and L1 return bits sit in the same slice of
-555.39 / 32 = 17.4 um on both long edges, with lane 0 at the west end. The core
+572.40 / 32 = 17.9 um on both long edges, with lane 0 at the west end. The core
 has three horizontal bands.
 
 .. list-table::
@@ -419,7 +421,7 @@ has three horizontal bands.
      - Height
      - Contents
    * - North
-     - 36.1 um
+     - 38.5 um
      - Request port, coalescer, writeback register
    * - Middle
      - 85 um
@@ -517,17 +519,17 @@ Pins
        ``scan_en`` at the centre
      - 2,707
      - M5
-     - 259.9 of 555.4 um
+     - 259.9 of 572.4 um
    * - South
      - L1 request out, L1 return in
      - 2,686
      - M5
-     - 257.9 of 555.4 um
+     - 257.9 of 572.4 um
    * - West
      - L2 map port, ``scan_in``
      - 133
      - M4
-     - 12.8 of 157.1 um
+     - 12.8 of 162.0 um
    * - East
      - MMU link, ``mmu_clk``, ``mmu_rst_n``, ``scan_out``
      - 150
@@ -641,9 +643,9 @@ the bumps lie as follows.
      - W/2 + 25 + 50k, for each whole k that falls inside the core
      - H/2 - 50, H/2, H/2 + 50
 
-For the core of 555.39 x 157.14 um that gives 33 VDD bumps at x = 27.695,
-77.695, ..., 527.695 and 36 VSS bumps at x = 2.695, 52.695, ..., 552.695, all in
-the rows y = 28.57, 78.57 and 128.57. A bump pad is taken as 16 um wide. Each
+For the core of 572.40 x 162.00 um that gives 33 VDD bumps at x = 36.2,
+86.2, ..., 536.2 and 36 VSS bumps at x = 11.2, 61.2, ..., 561.2, all in the
+rows y = 31, 81 and 131 (core coordinates). A bump pad is taken as 16 um wide. Each
 bump feeds its rail's M7 straps whose centre lies within 8 um of the bump's x,
 at the bump's y. At 5.76 um between straps of one rail that is two or three
 straps a bump. The sign-off configuration lists these points in die
@@ -698,10 +700,10 @@ Wrappers for Cores, section 5.3.3, Partitioning and Ordering of Wrapper Chain
 Items.
 
 With F scan flops each chain holds F / 16, rounded up or down, and the longest
-chain may be at most 5% longer than the shortest. The first synthesis has
-36,497 registers, which gives chains of about 2,281 flops, and one load of the
-chains then takes 2,281 x 10 ns = 22.8 us. The first stitching on the placed
-design gives 2,280 to 2,283 flops a chain, with 22 lockup latches. A lockup latch
+chain may be at most 5% longer than the shortest. The synthesis of the RTL as
+committed has 41,486 registers, which gives chains of about 2,593 flops, and one
+load of the chains then takes 2,594 x 10 ns = 25.9 us. The stitching on the
+placed design gives 2,591 to 2,594 flops a chain (0.12% apart). A lockup latch
 is placed wherever a chain passes from one clock tree to the other. The
 project's own shift simulation flushes all 16 chains.
 
@@ -725,8 +727,8 @@ Every value is therefore more than twice the planned size and above the
 instance ceiling in the sign-off limits. ``LOOKUP_SLOTS`` stays at 4, and the
 size is an open item.
 
-The RTL has grown since then. Its latest synthesis at ``LOOKUP_SLOTS`` 4 gives
-138,284 instances and 40,985 registers, because the replay queue now keeps two
-64-bit order rows for each entry. The outline and the chain lengths in this
-page still rest on the first synthesis, and they are recomputed from the
-netlist at RTL freeze.
+The RTL has grown since then. Its synthesis as committed, at ``LOOKUP_SLOTS``
+4, gives 135,692 instances and 41,486 registers, because the replay queue keeps
+two 64-bit order rows for each entry and registers the park. The outline and
+the chain lengths above rest on that netlist, and they are recomputed once more
+at RTL freeze.
