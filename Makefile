@@ -46,7 +46,7 @@ signoff-function:
 	@echo "Running sign-off lock, design and bench checks"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # Early constraints check on the placed design
 signoff-early: layout-place

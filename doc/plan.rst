@@ -428,7 +428,7 @@ has three horizontal bands.
      - The 16 macros, the bank compare logic in the channels, the replay
        queue, resolve, miss table and MMU side
    * - South
-     - 36.1 um
+     - 38.5 um
      - Lane select, L1 request register, return merge
 
 Macros
