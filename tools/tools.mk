@@ -31,7 +31,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/srlu.v
 synth: $(SYNTH_NETLIST)
 	@tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call content_stamp,synth_slots$(LOOKUP_SLOTS),tools/synth.tcl constraints/srlu_func.sdc $(RTL_FILES) flow/tech/seven_layer.tcl) | $(SEVEN_LAYER_FILES)
+$(SYNTH_NETLIST): $(call content_stamp,synth_$(subst /,_,$(SYNTH_DIR)),tools/synth.tcl constraints/srlu_func.sdc $(RTL_FILES) flow/tech/seven_layer.tcl) | $(SEVEN_LAYER_FILES)
 	@echo "Synthesizing srlu with LOOKUP_SLOTS=$(LOOKUP_SLOTS) into $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) LOOKUP_SLOTS=$(LOOKUP_SLOTS) \
