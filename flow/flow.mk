@@ -39,7 +39,7 @@ $(LAYOUT_PLATFORM)/setRC.tcl: $(abspath $(TECH_DIR))/setRC.tcl
 	ln -s $(abspath $(TECH_DIR))/setRC.tcl $(LAYOUT_PLATFORM)/setRC.tcl
 
 # Run the flow from the netlist through detailed placement
-$(LAYOUT_RESULTS)/3_place.odb: $(call content_stamp,layout,$(LAYOUT_INPUTS)) $(LAYOUT_NETLIST) $(LAYOUT_PLATFORM)/setRC.tcl
+$(LAYOUT_RESULTS)/3_place.odb: $(call content_stamp,layout_$(subst /,_,$(LAYOUT_DIR)),$(LAYOUT_INPUTS)) $(LAYOUT_NETLIST) $(LAYOUT_PLATFORM)/setRC.tcl
 	@echo "Starting the layout from $(LAYOUT_NETLIST)"
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
 	mkdir -p $(LAYOUT_RESULTS)
