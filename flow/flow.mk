@@ -57,6 +57,8 @@ layout-ci: layout-place
 	@if grep -hE '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYOUT_LOGS)/*.log; then \
 		echo "FAIL: constraints that match nothing"; exit 1; fi
 	$(MAKE) --no-print-directory check-floorplan layout-image
+	@echo "Counting SLVT instances in the placed netlist"
+	tclsh scripts/slvt_share.tcl $(LAYOUT_RESULTS)/3_place.v
 
 # Check the floorplan and the placed design against the targets
 LAYOUT_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \

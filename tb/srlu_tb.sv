@@ -1235,7 +1235,7 @@ module srlu_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
   // ---------------------------------------------------------------------------
 
   task automatic wait_cycles(int count);
