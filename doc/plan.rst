@@ -728,7 +728,7 @@ instance ceiling in the sign-off limits. ``LOOKUP_SLOTS`` stays at 4, and the
 size is an open item.
 
 The RTL has grown since then. Its synthesis as committed, at ``LOOKUP_SLOTS``
-4, gives 135,692 instances and 41,486 registers, because the replay queue keeps
+4, gives 137,055 instances and 41,486 registers, because the replay queue keeps
 two 64-bit order rows for each entry and registers the park. The outline and
 the chain lengths above rest on that netlist, and they are recomputed once more
 at RTL freeze.

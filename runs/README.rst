@@ -103,13 +103,13 @@ measured before routing, so those columns stay empty until the first routed run.
    * - synth-3
      - 560697a
      - synthesis (estimate)
-     - -20
+     - +1
      -
      -
      -
      -
-     - 135,692
-     - 38,903
+     - 137,055
+     - 38,944
    * - place-7
      - 560697a
      - detailed placement and repair

@@ -17,8 +17,8 @@ The block is not signed off. It is at the trial-netlist stage: synthesized at fu
 | Placed setup slack, func at SS, ideal clocks (trial target) | -47 ps | -23.2 ps (TNS -154 ps) | place-7 in runs/ |
 | Utilization at the floorplan | 46% | 46.0% | place-7 |
 | Outline | 3.5:1 | die 574.56 x 164.16 um, core 572.40 x 162.00 um | place-7 |
-| SLVT share of instances | 25% | 5.20% synthesized, 13.33% placed | synth-3, place-7 |
-| Instances | about 52,000 | 135,692 synthesized (open) | synth-3 |
+| SLVT share of instances | 25% | 3.26% synthesized, 13.33% placed | synth-3, place-7 |
+| Instances | about 52,000 | 137,055 synthesized (open) | synth-3 |
 | Macros | 16 (18,200 um2) | 16 placed | place-7 |
 | Grid tracks on M6, M7 | 30% each | 22.1%, 24.4% of the placed grid; routed figure not yet measured | place-7 |
 | Scan chains | 16 within 5% | 16 chains of 2,591 to 2,594 flops (0.12%) | place-7 |
