@@ -191,3 +191,39 @@ and the tile bits of lanes 30 and 31, placed far from their select (-13.6 ps).
 A copy of the replay select for each group of eight lanes, and region guides
 for the lane groups, are the next changes. The placed netlist of place-7 is
 proved equal to the RTL (``Verdict: EQUIVALENT``, 50 s on 8 threads).
+
+``scripts/slvt_share.tcl`` was seen to fail on a bad input, a netlist with
+every cell swapped to its SLVT flavour::
+
+    SLVT share: 6766 of 6771 instances (99.93%), limit 25%, in build/synth/cases/all_slvt.v
+    SLVT share: FAIL
+
+Mutants
+-------
+
+The first mutant run on the RTL of commit 560697a (``signoff run --only
+mutants``, 18 minutes on 6 cores) caught 26 of 30 mutants over all modules
+(86.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). Six survive, and
+each still needs a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Why the bench misses it
+   * - 4
+     - ``replay_queue.v`` line 142, bit 56 of the same-warp older mask stuck at 0
+     - No run parks an older load of one warp in entry 56 while a younger one waits.
+   * - 5, 98
+     - ``residency_bank.v`` line 119, the way a fill takes in bank 2 when the word is already in way 1
+     - The replacement choice shows only in later misses, which no run counts.
+   * - 9
+     - ``return_merge.v`` line 189, the writeback skid's valid stuck at 1 in the load enable
+     - The writeback register is never reloaded while the skid holds under the bench's stall pattern.
+   * - 23
+     - ``miss_table.v``, bit 2 of the entry written in the state array inverted
+     - Not yet understood; the runs keep more than four entries busy, so the swap of entries 0 to 3 with 4 to 7 should show.
+   * - 103
+     - ``miss_table.v`` line 311, the outstanding test stuck at PENDING
+     - Not yet understood.
