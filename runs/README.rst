@@ -225,5 +225,5 @@ each still needs a better test:
      - ``miss_table.v``, bit 2 of the entry written in the state array inverted
      - Not yet understood; the runs keep more than four entries busy, so the swap of entries 0 to 3 with 4 to 7 should show.
    * - 103
-     - ``miss_table.v`` line 311, the outstanding test stuck at PENDING
-     - Not yet understood.
+     - ``miss_table.v`` line 311, the PENDING test before marking an entry stale stuck at 1
+     - Likely changes nothing reachable: ``outstanding`` is set only by a request from a PENDING entry and cleared by its fill or by a reset, so the test is implied. The sign-off proof did not decide it; no test is written for it yet.
