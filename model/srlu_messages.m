@@ -123,7 +123,7 @@ var
   table_seen: array [word_t] of version_t;
   bank_seen: array [word_t] of version_t;
 
--- Helpers
+-- Functions
 
 procedure clear_entry(e: entry_t);
 begin

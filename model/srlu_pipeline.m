@@ -74,7 +74,7 @@ var
   entries: array [entry_t] of entry_r;
   bank: array [word_t] of boolean;
 
--- Helpers
+-- Functions
 
 procedure clear_slot(s: stage_t);
 begin
