@@ -220,7 +220,7 @@ each still needs a better test:
      - The replacement choice shows only in later misses, which no run counts.
    * - 9
      - ``return_merge.v`` line 189, the writeback skid's valid stuck at 1 in the load enable
-     - The writeback register is never reloaded while the skid holds under the bench's stall pattern.
+     - The writeback register then loads whenever it is empty, which changes ``wb_data`` only while ``wb_valid`` is low. The interface leaves the data of an idle port unspecified, so a test needs that rule first.
    * - 23
      - ``miss_table.v``, bit 2 of the entry written in the state array inverted
      - Not yet understood; the runs keep more than four entries busy, so the swap of entries 0 to 3 with 4 to 7 should show.
