@@ -43,7 +43,7 @@ bench:
 
 # Sign-off function checks
 signoff-function:
-	@echo "Running sign-off lock, design and bench checks"
+	@echo "Running the sign-off checks $(SIGNOFF_FUNCTION_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants

@@ -36,7 +36,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the lock, the design description and the bench, then synthesis, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
+It runs the sign-off checks of the lock, the design description, the bench and its mutants, then synthesis, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
 
 | Command | What it does |
 |---|---|
