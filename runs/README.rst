@@ -227,3 +227,20 @@ each still needs a better test:
    * - 103
      - ``miss_table.v`` line 311, the PENDING test before marking an entry stale stuck at 1
      - Likely changes nothing reachable: ``outstanding`` is set only by a request from a PENDING entry and cleared by its fill or by a reset, so the test is implied. The sign-off proof did not decide it; no test is written for it yet.
+
+Clean-checkout CI
+-----------------
+
+``.ci/run`` on a fresh clone of the RTL of commit 560697a, with an empty home
+folder and no ``build/`` link, passed every check in 34 minutes::
+
+    --- function passed in 1024 s
+    --- synthesis passed in 34 s
+    --- placement passed in 203 s
+    --- equivalence passed in 50 s
+    --- early passed in 740 s
+    5 passed, 0 failed
+
+The clone had no ``../shared``, so the lock check printed N/A there; it passes
+in the working tree. The placement in the clone gave the same -23.2 ps as
+place-7.
