@@ -241,6 +241,7 @@ folder and no ``build/`` link, passed every check in 34 minutes::
     --- early passed in 740 s
     5 passed, 0 failed
 
-The clone had no ``../shared``, so the lock check printed N/A there; it passes
-in the working tree. The placement in the clone gave the same -23.2 ps as
+The function check started before the locked limits were laid beside the
+clone, so its lock item printed N/A; the early check's lock item, run later in
+the same clone, passed. The placement in the clone gave the same -23.2 ps as
 place-7.
