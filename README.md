@@ -25,10 +25,11 @@ The block is not signed off. It is at the trial-netlist stage: synthesized at fu
 | Static IR drop | 3% per rail | not yet measured | |
 | Setup and hold at SS and FF in both modes, routed | met | not yet run | |
 | Placed netlist equal to the RTL | proved | proved | place-7 |
+| Mutants caught (all, control) | 85%, 70% | 86.7%, 90% (six survivors open) | sign-off mutant check on 560697a |
 
 The figures above come from the RTL of commit 560697a. Routing, the clock trees, the GDS and a whole sign-off run have not been done yet.
 
-Open items are listed in `signoff/pending`.
+Closed at commit 560697a: the specification, protocol models, RTL and bench at full size, the bench's figures, the mutant bars, the placed timing within the trial target, and CI. Open: the instance count (`signoff/pending`), six surviving mutants (runs/README.rst, Mutants), and everything from the clock trees on. The outline is not frozen yet.
 
 ## Using the repository
 
