@@ -18,7 +18,11 @@ module l1_request_port (
     input  wire            l1req_ready,
     output reg  [1535:0]   l1req_addr,
     output reg  [31:0]     l1req_mask,
-    output reg  [28:0]     l1req_tag
+    output reg  [28:0]     l1req_tag,
+
+    // handshake report for ticket tracking
+    output reg             sent_valid,
+    output reg  [5:0]      sent_ticket
 );
 
     reg           out_full;
@@ -61,6 +65,20 @@ module l1_request_port (
         end
     end
 
+    // Report each handshake
+    // The report of a handshake in the cycle before a core reset still arrives, since the ticket stays at the L1.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            sent_valid <= 1'b0;
+        end else begin
+            sent_valid <= out_taken;
+        end
+    end
+
+    always @(posedge clk) begin
+        sent_ticket <= l1req_tag[27:22];
+    end
+
     // Load the output register
     // A load in the skid is older than the one arriving from C6, so it goes out first.
     clock_gate u_out_gate (
@@ -83,9 +101,11 @@ module l1_request_port (
     end
 
     // Load the skid
+    // Every issued load is written, because C6 issues only while the skid is empty and the skid is read only once
+    // skid_valid is set. Keeping l1req_ready out of this enable shortens the port input's path to the clock gate.
     clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (load_skid),
+        .enable      (issue_valid),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );

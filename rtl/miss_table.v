@@ -3,6 +3,7 @@
 module miss_table (
     input  wire            clk,
     input  wire            core_reset,
+    input  wire            both_reset,
     input  wire            ports_open,
     input  wire            core_generation,
     input  wire            mmu_down,
@@ -109,12 +110,14 @@ module miss_table (
     reg  [7:0]    record_candidates;
     reg  [7:0]    releasing;
     reg  [7:0]    inv_match;
+    reg  [7:0]    settled;
 
     wire          inv_accept;
     wire          fill_head_valid;
     wire          fill_current;
     wire [2:0]    fill_entry;
-    wire          fill_expected;
+    wire          fill_known;
+    wire          fill_live;
     wire          fill_installs;
     wire          fill_take;
     wire          fill_push;
@@ -133,7 +136,7 @@ module miss_table (
             entry_pending[entry] = (state[entry] == PENDING) | (state[entry] == FAULT);
             entry_filled[entry]  = (state[entry] == FILLED);
             entry_error[entry]   = (state[entry] == ERROR);
-            table_free = table_free | (state[entry] == FREE);
+            table_free = table_free | ((state[entry] == FREE) & ~outstanding[entry]);
         end
     end
 
@@ -162,10 +165,11 @@ module miss_table (
     end
 
     // Find the first four free entries, from registers only
+    // A free entry whose L2 request from before a core reset is still out is not allocated until its fill returns.
     always @(*) begin
         free_left = 8'd0;
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            free_left[entry] = (state[entry] == FREE);
+            free_left[entry] = (state[entry] == FREE) & ~outstanding[entry];
         end
         for (slot = 0; slot < 4; slot = slot + 1) begin
             free_onehot[slot] = 8'd0;
@@ -239,11 +243,14 @@ module miss_table (
     end
 
     // Check the fill at the head of the buffer
+    // Each entry has at most one request out, so a fill answers the outstanding request of its entry. It is used
+    // only if the entry is still waiting for it, in the same generation and not invalidated meanwhile.
     assign fill_head_valid = (fill_count != 2'd0);
     assign fill_current    = (fill_id[0][3] == core_generation);
     assign fill_entry      = fill_id[0][2:0];
-    assign fill_expected   = fill_current & (state[fill_entry] == PENDING) & outstanding[fill_entry];
-    assign fill_installs   = fill_expected & ~stale[fill_entry] & ~fill_absent[0];
+    assign fill_known      = outstanding[fill_entry];
+    assign fill_live       = fill_known & (state[fill_entry] == PENDING) & fill_current & ~stale[fill_entry];
+    assign fill_installs   = fill_live & ~fill_absent[0];
 
     // Take a fill in a cycle without an invalidate, and an install only while the maintenance port is free
     assign fill_take = fill_head_valid & ~inv_accept & (~fill_installs | ~maint_valid);
@@ -285,15 +292,30 @@ module miss_table (
     assign fault_take = fault_valid & fault_ready;
     assign reply_take = reply_valid & (state[reply_entry] == FAULT) & ~record_owed[reply_entry] & ~mmu_down;
 
+    // Find requests settled in the first cycle of a core reset
+    // A request still held in the register was never sent, and a fill in the buffer has arrived. Every other
+    // outstanding bit survives a core reset alone, so that the entry is not reused before its fill returns.
+    always @(*) begin
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            settled[entry] = (request_held & (l2req_id[2:0] == entry[2:0]))
+                           | ((fill_count != 2'd0) & (fill_id[0][2:0] == entry[2:0]))
+                           | ((fill_count == 2'd2) & (fill_id[1][2:0] == entry[2:0]));
+        end
+    end
+
     // Update the entries
     always @(posedge clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             if (core_reset) begin
                 state[entry] <= FREE;
                 request_owed[entry] <= 1'b0;
-                outstanding[entry] <= 1'b0;
                 stale[entry] <= 1'b0;
                 record_owed[entry] <= 1'b0;
+                if (both_reset) begin
+                    outstanding[entry] <= 1'b0;
+                end else if (settled[entry]) begin
+                    outstanding[entry] <= 1'b0;
+                end
             end else if (allocated[entry]) begin
                 state[entry] <= PENDING;
                 request_owed[entry] <= 1'b1;
@@ -305,21 +327,38 @@ module miss_table (
             end else if (mmu_down & (state[entry] == FAULT)) begin
                 state[entry] <= ERROR;
                 record_owed[entry] <= 1'b0;
+                stale[entry] <= 1'b0;
             end else if (inv_match[entry] & (state[entry] == FILLED)) begin
                 state[entry] <= PENDING;
                 request_owed[entry] <= 1'b1;
             end else if (inv_match[entry] & (state[entry] == PENDING) & outstanding[entry]) begin
                 stale[entry] <= 1'b1;
-            end else if (fill_take & fill_expected & (fill_entry == entry[2:0])) begin
-                outstanding[entry] <= 1'b0;
-                if (stale[entry]) begin
-                    stale[entry] <= 1'b0;
+            end else if (inv_match[entry] & (state[entry] == FAULT)) begin
+                // A record not yet taken is cancelled. Once it has gone, the reply answers for the word as it was
+                // before the invalidate, so it is dropped when it comes and the word is fetched again.
+                record_owed[entry] <= 1'b0;
+                if (record_owed[entry] & ~(fault_take & (fault_entry == entry[2:0]))) begin
+                    state[entry] <= PENDING;
                     request_owed[entry] <= 1'b1;
-                end else if (fill_absent[0]) begin
-                    state[entry] <= mmu_down ? ERROR : FAULT;
-                    record_owed[entry] <= ~mmu_down;
+                end else if (reply_take & (reply_entry == entry[2:0])) begin
+                    state[entry] <= PENDING;
+                    request_owed[entry] <= 1'b1;
+                    stale[entry] <= 1'b0;
                 end else begin
-                    state[entry] <= FILLED;
+                    stale[entry] <= 1'b1;
+                end
+            end else if (fill_take & fill_known & (fill_entry == entry[2:0])) begin
+                outstanding[entry] <= 1'b0;
+                if (state[entry] == PENDING) begin
+                    if (~fill_live) begin
+                        stale[entry] <= 1'b0;
+                        request_owed[entry] <= 1'b1;
+                    end else if (fill_absent[0]) begin
+                        state[entry] <= mmu_down ? ERROR : FAULT;
+                        record_owed[entry] <= ~mmu_down;
+                    end else begin
+                        state[entry] <= FILLED;
+                    end
                 end
             end else if (request_load & (request_entry == entry[2:0])) begin
                 request_owed[entry] <= 1'b0;
@@ -327,7 +366,8 @@ module miss_table (
             end else if (fault_take & (fault_entry == entry[2:0])) begin
                 record_owed[entry] <= 1'b0;
             end else if (reply_take & (reply_entry == entry[2:0])) begin
-                if (reply_error) begin
+                stale[entry] <= 1'b0;
+                if (reply_error & ~stale[entry]) begin
                     state[entry] <= ERROR;
                 end else begin
                     state[entry] <= PENDING;

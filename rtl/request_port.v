@@ -3,6 +3,7 @@
 module request_port (
     input  wire            clk,
     input  wire            core_reset,
+    input  wire            both_reset,
     input  wire            ports_open,
     input  wire            scan_en,
 
@@ -17,6 +18,15 @@ module request_port (
     // ticket release
     input  wire            tk_free_valid,
     input  wire [5:0]      tk_free_ticket,
+
+    // tickets at the L1
+    input  wire            sent_valid,
+    input  wire [5:0]      sent_ticket,
+    input  wire            returned_valid,
+    input  wire [5:0]      returned_ticket,
+    input  wire            orphan_free_valid,
+    input  wire [5:0]      orphan_free_ticket,
+    output reg  [63:0]     orphaned,
 
     // replay injection
     input  wire            rp_valid,
@@ -41,6 +51,13 @@ module request_port (
 
     reg  [63:0]   free_tickets;
     reg  [6:0]    free_count;
+    reg  [6:0]    free_count_next;
+    reg  [63:0]   l1_held;
+    reg  [6:0]    l1_held_count;
+    reg  [63:0]   l1_held_next;
+    wire [6:0]    l1_held_count_next;
+    wire          held_added;
+    wire          held_removed;
     reg  [63:0]   free_onehot;
     reg  [383:0]  ticket_column;
     reg  [5:0]    first_free;
@@ -84,13 +101,59 @@ module request_port (
     wire request_load   = request_open & (skid_valid | request_accept);
 
     wire skid_valid_next = skid_load | (skid_valid & ~skid_drain);
-    wire [6:0] free_count_next = free_count + {6'd0, tk_free_valid} - {6'd0, request_accept};
+
+    // Track tickets whose L1 request is out
+    // These bits and the count survive a core reset alone, because the L1 still owes those returns.
+    always @(*) begin
+        for (index = 0; index < 64; index = index + 1) begin
+            l1_held_next[index] = (l1_held[index] | (sent_valid & (sent_ticket == index[5:0])))
+                                & ~(returned_valid & (returned_ticket == index[5:0]));
+        end
+    end
+
+    assign held_removed = returned_valid & l1_held[returned_ticket];
+    assign held_added   = sent_valid & ~l1_held[sent_ticket] & ~(returned_valid & (returned_ticket == sent_ticket));
+    assign l1_held_count_next = l1_held_count + {6'd0, held_added} - {6'd0, held_removed};
+
+    always @(posedge clk) begin
+        if (both_reset) begin
+            l1_held       <= 64'd0;
+            l1_held_count <= 7'd0;
+        end else begin
+            l1_held       <= l1_held_next;
+            l1_held_count <= l1_held_count_next;
+        end
+    end
+
+    // Orphan the tickets still at the L1 on a core reset
+    // An orphaned ticket is not handed out again until its return has come back and been dropped.
+    always @(posedge clk) begin
+        if (both_reset) begin
+            orphaned <= 64'd0;
+        end else if (core_reset) begin
+            orphaned <= l1_held_next;
+        end else if (orphan_free_valid) begin
+            orphaned[orphan_free_ticket] <= 1'b0;
+        end
+    end
+
+    // Count free tickets
+    always @(*) begin
+        if (both_reset) begin
+            free_count_next = 7'd64;
+        end else if (core_reset) begin
+            free_count_next = 7'd64 - l1_held_count_next;
+        end else begin
+            free_count_next = free_count + {6'd0, tk_free_valid} + {6'd0, orphan_free_valid} - {6'd0, request_accept};
+        end
+    end
 
     // Track free tickets
     always @(posedge clk) begin
-        if (core_reset) begin
+        if (both_reset) begin
             free_tickets <= {64{1'b1}};
-            free_count   <= 7'd64;
+        end else if (core_reset) begin
+            free_tickets <= ~l1_held_next;
         end else begin
             if (request_accept) begin
                 free_tickets[first_free] <= 1'b0;
@@ -98,8 +161,11 @@ module request_port (
             if (tk_free_valid) begin
                 free_tickets[tk_free_ticket] <= 1'b1;
             end
-            free_count <= free_count_next;
+            if (orphan_free_valid) begin
+                free_tickets[orphan_free_ticket] <= 1'b1;
+            end
         end
+        free_count <= free_count_next;
     end
 
     // Register request ready

@@ -7,8 +7,10 @@ module reset_control (
     output reg   core_reset,
     output reg   mmu_down,
     output reg   link_reset_core,
+    output reg   both_reset,
     output wire  ports_open,
-    output reg   core_generation
+    output reg   core_generation,
+    output reg   [7:0] link_generation
 );
 
     wire core_run_n;
@@ -32,6 +34,7 @@ module reset_control (
         core_reset <= !core_run_n;
         mmu_down <= !mmu_run_n;
         link_reset_core <= !(core_run_n && mmu_run_n);
+        both_reset <= !core_run_n && !mmu_run_n;
     end
 
     // Port readies are registered from this signal, so it leads the reset flags by one cycle.
@@ -45,6 +48,16 @@ module reset_control (
             core_generation <= 1'b0;
         end else if (!core_run_n && !core_reset) begin
             core_generation <= !core_generation;
+        end
+    end
+
+    // Count resets of either domain alone
+    // The count steps in the cycle before core_reset or mmu_down rises, as the generation bit does.
+    always @(posedge core_clk) begin
+        if (!core_run_n && !mmu_run_n) begin
+            link_generation <= 8'd0;
+        end else if ((!core_run_n && !core_reset) || (!mmu_run_n && !mmu_down)) begin
+            link_generation <= link_generation + 8'd1;
         end
     end
 

@@ -29,7 +29,14 @@ module return_merge (
 
     // ticket release
     output reg             tk_free_valid,
-    output reg  [5:0]      tk_free_ticket
+    output reg  [5:0]      tk_free_ticket,
+
+    // tickets at the L1
+    input  wire [63:0]     orphaned,
+    output reg             returned_valid,
+    output reg  [5:0]      returned_ticket,
+    output reg             orphan_free_valid,
+    output reg  [5:0]      orphan_free_ticket
 );
 
     // Entry widths
@@ -38,13 +45,17 @@ module return_merge (
 
     wire [ENTRY_BITS-1:0] l1ret_entry;
     wire                  l1ret_fire;
-    wire                  l1ret_take;
+    wire                  l1ret_old;
 
     reg                   skid_valid;
     reg                   skid_select;
     reg  [ENTRY_BITS-1:0] skid_entry;
+    reg                   skid_old;
     reg                   r0_valid;
     reg  [ENTRY_BITS-1:0] r0_entry;
+    reg                   r0_old;
+    wire                  r0_orphan;
+    wire                  r0_drop;
     reg                   r1_valid;
     reg  [ENTRY_BITS-1:0] r1_entry;
 
@@ -86,18 +97,33 @@ module return_merge (
     integer lane;
 
     // Accept a return
-    // Returns of an older generation are accepted and dropped, because their ticket was freed by the core reset.
+    // Every return enters R0. One of an older generation, or one whose ticket was orphaned by a core reset, is
+    // dropped there, so that no lookup on the input path decides it.
     assign l1ret_entry = {l1ret_data, l1ret_mask, l1ret_tag[27:0]};
     assign l1ret_fire = l1ret_valid && l1ret_ready;
-    assign l1ret_take = l1ret_fire && (l1ret_tag[28] == core_generation);
+    assign l1ret_old = (l1ret_tag[28] != core_generation);
+
+    // Report the return for ticket tracking
+    // The report of a return taken in the cycle before a core reset still arrives, so that its ticket is freed.
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            returned_valid <= 1'b0;
+        end else begin
+            returned_valid <= l1ret_fire;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        returned_ticket <= l1ret_tag[27:22];
+    end
 
     // Step R0 and its skid
     // The data mux takes its select from a copy of skid_valid, so that its wide fan-out stays off the clock gate enable.
     assign r0_advance = r0_valid && (!r1_valid || r1_advance);
     assign r0_free = !r0_valid || r0_advance;
-    assign r0_load = r0_free && (skid_valid || l1ret_take);
-    assign skid_load = !r0_free && l1ret_take;
-    assign skid_valid_next = !r0_free && (skid_valid || l1ret_take);
+    assign r0_load = r0_free && (skid_valid || l1ret_fire);
+    assign skid_load = !r0_free && l1ret_fire;
+    assign skid_valid_next = !r0_free && (skid_valid || l1ret_fire);
 
     always @(posedge core_clk) begin
         if (core_reset) begin
@@ -108,7 +134,7 @@ module return_merge (
         end else begin
             skid_valid <= skid_valid_next;
             skid_select <= skid_valid_next;
-            r0_valid <= !r0_free || skid_valid || l1ret_take;
+            r0_valid <= !r0_free || skid_valid || l1ret_fire;
             l1ret_ready <= !skid_valid_next && ports_open;
         end
     end
@@ -122,6 +148,7 @@ module return_merge (
 
     always @(posedge skid_clk) begin
         skid_entry <= l1ret_entry;
+        skid_old <= l1ret_old;
     end
 
     clock_gate u_r0_gate (
@@ -133,6 +160,25 @@ module return_merge (
 
     always @(posedge r0_clk) begin
         r0_entry <= skid_select ? skid_entry : l1ret_entry;
+        r0_old <= skid_select ? skid_old : l1ret_old;
+    end
+
+    // Drop old and orphaned returns at R0
+    // An orphaned ticket stays orphaned until its return leaves R0 here, so the check cannot see a reused ticket.
+    assign r0_ticket = r0_entry[27:22];
+    assign r0_orphan = orphaned[r0_ticket];
+    assign r0_drop = r0_old || r0_orphan;
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            orphan_free_valid <= 1'b0;
+        end else begin
+            orphan_free_valid <= r0_advance && r0_orphan;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        orphan_free_ticket <= r0_ticket;
     end
 
     // Step R1
@@ -143,7 +189,7 @@ module return_merge (
         if (core_reset) begin
             r1_valid <= 1'b0;
         end else begin
-            r1_valid <= r0_advance || r1_hold;
+            r1_valid <= (r0_advance && !r0_drop) || r1_hold;
         end
     end
 
@@ -160,7 +206,6 @@ module return_merge (
 
     // Read the status row
     // Read data lasts one cycle only, so a held R1 reads its own row again to have it in the next cycle.
-    assign r0_ticket = r0_entry[27:22];
     assign r1_ticket = r1_entry[27:22];
     assign st_read_enable = r0_advance || r1_hold;
     assign st_read_address = r1_hold ? r1_ticket : r0_ticket;

@@ -72,8 +72,10 @@ module srlu #(
     wire            core_reset;
     wire            mmu_down;
     wire            link_reset_core;
+    wire            both_reset;
     wire            ports_open;
     wire            core_generation;
+    wire [7:0]      link_generation;
 
     // configuration and MMU side
     wire [39:0]     cfg_map_base;
@@ -99,6 +101,13 @@ module srlu #(
     // tickets and status table
     wire            tk_free_valid;
     wire [5:0]      tk_free_ticket;
+    wire            sent_valid;
+    wire [5:0]      sent_ticket;
+    wire            returned_valid;
+    wire [5:0]      returned_ticket;
+    wire            orphan_free_valid;
+    wire [5:0]      orphan_free_ticket;
+    wire [63:0]     orphaned;
     wire            st_write_enable;
     wire [5:0]      st_write_address;
     wire [63:0]     st_write_data;
@@ -231,37 +240,47 @@ module srlu #(
         .core_reset      (core_reset),
         .mmu_down        (mmu_down),
         .link_reset_core (link_reset_core),
+        .both_reset      (both_reset),
         .ports_open      (ports_open),
-        .core_generation (core_generation)
+        .core_generation (core_generation),
+        .link_generation (link_generation)
     );
 
     // C0 request port
     request_port u_request_port (
-        .clk            (core_clk),
-        .core_reset     (core_reset),
-        .ports_open     (ports_open),
-        .scan_en        (scan_en),
-        .req_valid      (req_valid),
-        .req_ready      (req_ready),
-        .req_addr       (req_addr),
-        .req_mask       (req_mask),
-        .req_warp       (req_warp),
-        .req_dest       (req_dest),
-        .tk_free_valid  (tk_free_valid),
-        .tk_free_ticket (tk_free_ticket),
-        .rp_valid       (rp_valid),
-        .rp_ticket      (rp_ticket),
-        .rp_warp        (rp_warp),
-        .rp_dest        (rp_dest),
-        .rp_addr        (rp_addr),
-        .rp_lookup      (rp_lookup),
-        .pass_valid     (pass_valid),
-        .pass_first     (pass_first),
-        .pass_ticket    (pass_ticket),
-        .pass_warp      (pass_warp),
-        .pass_dest      (pass_dest),
-        .pass_addr      (pass_addr),
-        .pass_lookup    (pass_lookup)
+        .clk                (core_clk),
+        .core_reset         (core_reset),
+        .both_reset         (both_reset),
+        .ports_open         (ports_open),
+        .scan_en            (scan_en),
+        .req_valid          (req_valid),
+        .req_ready          (req_ready),
+        .req_addr           (req_addr),
+        .req_mask           (req_mask),
+        .req_warp           (req_warp),
+        .req_dest           (req_dest),
+        .tk_free_valid      (tk_free_valid),
+        .tk_free_ticket     (tk_free_ticket),
+        .sent_valid         (sent_valid),
+        .sent_ticket        (sent_ticket),
+        .returned_valid     (returned_valid),
+        .returned_ticket    (returned_ticket),
+        .orphan_free_valid  (orphan_free_valid),
+        .orphan_free_ticket (orphan_free_ticket),
+        .orphaned           (orphaned),
+        .rp_valid           (rp_valid),
+        .rp_ticket          (rp_ticket),
+        .rp_warp            (rp_warp),
+        .rp_dest            (rp_dest),
+        .rp_addr            (rp_addr),
+        .rp_lookup          (rp_lookup),
+        .pass_valid         (pass_valid),
+        .pass_first         (pass_first),
+        .pass_ticket        (pass_ticket),
+        .pass_warp          (pass_warp),
+        .pass_dest          (pass_dest),
+        .pass_addr          (pass_addr),
+        .pass_lookup        (pass_lookup)
     );
 
     // C1 and C2 coalescer
@@ -564,6 +583,7 @@ module srlu #(
     miss_table u_miss_table (
         .clk              (core_clk),
         .core_reset       (core_reset),
+        .both_reset       (both_reset),
         .ports_open       (ports_open),
         .core_generation  (core_generation),
         .mmu_down         (mmu_down),
@@ -626,7 +646,9 @@ module srlu #(
         .l1req_ready      (l1req_ready),
         .l1req_addr       (l1req_addr),
         .l1req_mask       (l1req_mask),
-        .l1req_tag        (l1req_tag)
+        .l1req_tag        (l1req_tag),
+        .sent_valid       (sent_valid),
+        .sent_ticket      (sent_ticket)
     );
 
     // Lane status table
@@ -644,27 +666,32 @@ module srlu #(
 
     // R0 to R2 return merge
     return_merge u_return_merge (
-        .core_clk        (core_clk),
-        .core_reset      (core_reset),
-        .ports_open      (ports_open),
-        .core_generation (core_generation),
-        .scan_en         (scan_en),
-        .l1ret_valid     (l1ret_valid),
-        .l1ret_ready     (l1ret_ready),
-        .l1ret_data      (l1ret_data),
-        .l1ret_mask      (l1ret_mask),
-        .l1ret_tag       (l1ret_tag),
-        .st_read_enable  (st_read_enable),
-        .st_read_address (st_read_address),
-        .st_read_data    (st_read_data),
-        .wb_valid        (wb_valid),
-        .wb_ready        (wb_ready),
-        .wb_data         (wb_data),
-        .wb_status       (wb_status),
-        .wb_warp         (wb_warp),
-        .wb_dest         (wb_dest),
-        .tk_free_valid   (tk_free_valid),
-        .tk_free_ticket  (tk_free_ticket)
+        .core_clk           (core_clk),
+        .core_reset         (core_reset),
+        .ports_open         (ports_open),
+        .core_generation    (core_generation),
+        .scan_en            (scan_en),
+        .l1ret_valid        (l1ret_valid),
+        .l1ret_ready        (l1ret_ready),
+        .l1ret_data         (l1ret_data),
+        .l1ret_mask         (l1ret_mask),
+        .l1ret_tag          (l1ret_tag),
+        .st_read_enable     (st_read_enable),
+        .st_read_address    (st_read_address),
+        .st_read_data       (st_read_data),
+        .wb_valid           (wb_valid),
+        .wb_ready           (wb_ready),
+        .wb_data            (wb_data),
+        .wb_status          (wb_status),
+        .wb_warp            (wb_warp),
+        .wb_dest            (wb_dest),
+        .tk_free_valid      (tk_free_valid),
+        .tk_free_ticket     (tk_free_ticket),
+        .orphaned           (orphaned),
+        .returned_valid     (returned_valid),
+        .returned_ticket    (returned_ticket),
+        .orphan_free_valid  (orphan_free_valid),
+        .orphan_free_ticket (orphan_free_ticket)
     );
 
     // MMU link and configuration
@@ -692,7 +719,9 @@ module srlu #(
     config_regs u_config_regs (
         .core_clk        (core_clk),
         .core_reset      (core_reset),
-        .core_generation (core_generation),
+        .scan_en         (scan_en),
+        .mmu_down        (mmu_down),
+        .link_generation (link_generation),
         .inbound_valid   (inbound_valid),
         .inbound_ready   (inbound_ready),
         .inbound_data    (inbound_data),
