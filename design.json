@@ -78,7 +78,7 @@
       "+test=core_reset",
       "+test=mmu_reset",
       "+test=review",
-      "+test=protocol",
+      "+test=second_review",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

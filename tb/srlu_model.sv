@@ -94,8 +94,23 @@ package srlu_model;
     return {OP_INVAL_ALL, 60'd0};
   endfunction
 
-  function automatic logic [63:0] fault_reply_packet(bit generation, logic [2:0] entry, bit error);
-    return {OP_FAULT_REPLY, generation, entry, 55'd0, error};
+  // Bit 59 is ignored by the unit. The bench fills it with the core generation bit.
+  function automatic logic [63:0] fault_reply_packet(logic [7:0] link_generation, bit bit59, logic [2:0] entry,
+                                                     bit error);
+    return {OP_FAULT_REPLY, bit59, entry, link_generation, 47'd0, error};
+  endfunction
+
+  // Fault record fields
+  function automatic logic [2:0] record_entry(logic [63:0] data);
+    return data[58:56];
+  endfunction
+
+  function automatic logic [7:0] record_link_generation(logic [63:0] data);
+    return data[55:48];
+  endfunction
+
+  function automatic bit record_well_formed(logic [63:0] data);
+    return data[63:60] == OP_FAULT_RECORD && data[59] == 1'b0 && data[47:26] == 22'd0;
   endfunction
 
   // One load as the bench issued it
@@ -132,6 +147,24 @@ package srlu_model;
       timed = 0;
       view_from = -1;
       foreach (address[i]) address[i] = 0;
+    endfunction
+
+    // Spread the lanes over the given words, at random tiles and offsets
+    function void spread(word_t words[$]);
+      for (int i = 0; i < LANES; i++)
+        address[i] = make_address(words[$urandom % words.size()], 6'($urandom), 16'($urandom));
+    endfunction
+
+    // Put lane i on word i modulo the count, at tile base plus i
+    function void stripe(word_t words[$], int tile_base);
+      for (int i = 0; i < LANES; i++)
+        address[i] = make_address(words[i % words.size()], 6'(tile_base + i), 16'($urandom));
+    endfunction
+
+    // Put the lanes in order over the words, the first word on lane 0 and the last on lane 31
+    function void in_lane_order(word_t words[$]);
+      for (int i = 0; i < LANES; i++)
+        address[i] = make_address(words[i * words.size() / LANES], 6'($urandom), 16'($urandom));
     endfunction
 
     function logic [1535:0] packed_address();
@@ -235,9 +268,29 @@ package srlu_model;
       enable_history[enable_history.size() - 1].settle_cycle = settle;
     endfunction
 
+    // Let every change made up to one cycle be seen from another cycle on
+    function void settle_changes(longint changed_by, longint release_cycle);
+      word_version version;
+      foreach (history[word]) begin
+        for (int i = 1; i < history[word].size(); i++) begin
+          version = history[word][i];
+          if (version.begin_cycle <= changed_by && version.settle_cycle > release_cycle)
+            version.settle_cycle = release_cycle;
+        end
+      end
+    endfunction
+
+    // An MMU reset alone invalidates every cached word, so each change made before it is seen by loads
+    // accepted after it, even when its invalidate was still in the inbound queue and was lost.
     function void note_mmu_reset(longint begin_cycle, longint release_cycle);
       mmu_reset_begin.push_back(begin_cycle);
       mmu_reset_release.push_back(release_cycle);
+      settle_changes(begin_cycle, release_cycle);
+    endfunction
+
+    // Power-on empties the cache, so every earlier change is seen from the release on
+    function void note_power_on(longint release_cycle);
+      settle_changes(release_cycle, release_cycle);
     endfunction
 
     // Note each fetch of a word, which shows that no entry holds it in error any more

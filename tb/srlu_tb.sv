@@ -174,15 +174,21 @@ module srlu_tb;
 
   class fault_job;
     bit generation;
+    logic [7:0] link_generation;
     logic [2:0] entry;
     word_t word;
+    int epoch;
+    bit decided;
+    bit decided_error;
     longint due;
   endclass
 
+  // Each response remembers the reset epoch of its request, since two core resets restore the generation bit
   class l1_request;
     logic [28:0] tag;
     logic [31:0] mask;
     logic [1023:0] data;
+    int epoch;
     longint requested;
     longint due;
   endclass
@@ -192,6 +198,7 @@ module srlu_tb;
     word_t word;
     map_word_t value;
     bit absent;
+    int epoch;
     longint sent;
     longint due;
   endclass
@@ -205,11 +212,14 @@ module srlu_tb;
   bit checks_on;
   bit hold_ports;
   bit expected_generation;
+  logic [7:0] expected_link_generation;
+  int core_epoch;
   int reset_low_cycles;
   int mmu_reset_low_cycles;
   int since_reset;
   int stall_cycles;
   bit pressure_pause;
+  bit reset_in_traffic;
 
   pressure request_pressure;
   pressure writeback_pressure;
@@ -237,6 +247,7 @@ module srlu_tb;
   bit l2req_hold;
   bit l2_hold;
   bit mmu_tx_hold;
+  bit mmu_hold;
 
   // Scoreboard
   load_record send_queue[$];
@@ -302,6 +313,7 @@ module srlu_tb;
   int fault_record_count;
   int mmu_old_replies;
   int reply_count;
+  bit mmu_decide_at_record;
 
   // First transfers after a reset
   longint release_cycle;
@@ -400,11 +412,14 @@ module srlu_tb;
     checks_on = 0;
     hold_ports = 0;
     expected_generation = 0;
+    expected_link_generation = 0;
+    core_epoch = 0;
     reset_low_cycles = 0;
     mmu_reset_low_cycles = 0;
     since_reset = 0;
     stall_cycles = 0;
     pressure_pause = 0;
+    reset_in_traffic = 0;
     cycle_limit = 40000;
     stall_limit = 3000;
 
@@ -422,6 +437,7 @@ module srlu_tb;
     l2req_hold = 0;
     l2_hold = 0;
     mmu_tx_hold = 0;
+    mmu_hold = 0;
 
     request_presented = null;
     foreach (ticket_owner[i]) ticket_owner[i] = 0;
@@ -470,6 +486,7 @@ module srlu_tb;
     fault_record_count = 0;
     mmu_old_replies = 0;
     reply_count = 0;
+    mmu_decide_at_record = 0;
 
     release_cycle = 0;
     watch_first = 0;
@@ -589,7 +606,7 @@ module srlu_tb;
     if (cycle > cycle_limit) report_state();
     if (cycle > cycle_limit) fail_now($sformatf("watchdog: run passed %0d cycles", cycle_limit));
     if (loads.size() > 0 && !in_reset() && !hold_ports && !wb_hold && !l1req_hold && !l1_hold
-        && !l2_hold && !l2req_hold && !mmu_tx_hold) begin
+        && !l2_hold && !l2req_hold && !mmu_tx_hold && !mmu_hold) begin
       if (wb_valid === 1'b1 && wb_ready) stall_cycles <= 0;
       else stall_cycles <= stall_cycles + 1;
     end else begin
@@ -688,10 +705,12 @@ module srlu_tb;
     if (load.timed && cycle - load.accepted > hit_latency_max) hit_latency_max = cycle - load.accepted;
   endfunction
 
-  function automatic void note_l1_return(logic [28:0] tag);
+  function automatic void note_l1_return(l1_request entry);
     int id;
+    logic [28:0] tag;
+    tag = entry.tag;
     id = int'(tag[15:0]);
-    if (tag[28] !== expected_generation || !loads.exists(id)) return;
+    if (entry.epoch != core_epoch || !loads.exists(id)) return;
     if (loads[id].generation !== tag[28] || !loads[id].sent_to_l1) return;
     loads[id].returned = cycle;
     loads[id].returned_from_l1 = 1;
@@ -794,6 +813,23 @@ module srlu_tb;
     end
   end
 
+  // Check that idle writeback outputs keep the last writeback's values
+  bit wb_idle_known;
+  logic [1109:0] wb_last_payload;
+  initial wb_idle_known = 0;
+
+  always @(posedge core_clk) begin
+    if (checks_on) begin
+      if (in_reset()) wb_idle_known = 0;
+      else if (wb_idle_known && wb_valid === 1'b0 && {wb_data, wb_status, wb_warp, wb_dest} !== wb_last_payload)
+        bench_error("writeback outputs changed while wb_valid was low");
+      if (wb_valid === 1'b1 && wb_ready) begin
+        wb_idle_known = 1;
+        wb_last_payload = {wb_data, wb_status, wb_warp, wb_dest};
+      end
+    end
+  end
+
   always @(posedge core_clk) begin
     if (checks_on) begin
       if (wb_valid === 1'b1 && wb_ready) check_writeback();
@@ -812,6 +848,7 @@ module srlu_tb;
     entry = new();
     entry.tag = l1req_tag;
     entry.mask = l1req_mask;
+    entry.epoch = core_epoch;
     entry.requested = cycle;
 
     // Return data derived from each lane address, and noise outside the mask
@@ -847,8 +884,8 @@ module srlu_tb;
     if (checks_on) begin
       if (l1ret_valid && l1ret_ready === 1'b1) begin
         if (watch_first && first_l1ret < 0) first_l1ret = cycle;
-        if (l1_presented.tag[28] !== expected_generation) l1_old_returns++;
-        note_l1_return(l1_presented.tag);
+        if (l1_presented.epoch != core_epoch) l1_old_returns++;
+        note_l1_return(l1_presented);
         l1_presented = null;
       end
 
@@ -906,26 +943,23 @@ module srlu_tb;
     entry = new();
     entry.id = l2req_id;
     entry.word = offset[28:3];
+    entry.epoch = core_epoch;
     entry.sent = cycle;
     entry.due = cycle + longint'(random_range(l2_latency_min, l2_latency_max));
     version = model.current(entry.word);
     entry.value = version.value;
     entry.absent = !version.present;
 
-    // Keep one fetch per word and per entry in flight
+    // Keep one fetch per word in flight within a reset epoch. The port monitor checks the IDs.
     outstanding = 1;
     foreach (l2_queue[i]) begin
-      if (l2_queue[i].id[3] == entry.id[3]) outstanding++;
-      if (l2_queue[i].id == entry.id)
-        bench_error($sformatf("L2 request id %h sent while a fetch with that id is in flight", entry.id));
-      else if (l2_queue[i].word == entry.word && l2_queue[i].id[3] == entry.id[3])
+      if (l2_queue[i].epoch == entry.epoch) outstanding++;
+      if (l2_queue[i].word == entry.word && l2_queue[i].epoch == entry.epoch)
         bench_error($sformatf("second L2 request for word %h while one is in flight", entry.word));
     end
     if (l2_presented != null) begin
-      if (l2_presented.id[3] == entry.id[3]) outstanding++;
-      if (l2_presented.id == entry.id)
-        bench_error($sformatf("L2 request id %h sent while a fetch with that id is in flight", entry.id));
-      else if (l2_presented.word == entry.word && l2_presented.id[3] == entry.id[3])
+      if (l2_presented.epoch == entry.epoch) outstanding++;
+      if (l2_presented.word == entry.word && l2_presented.epoch == entry.epoch)
         bench_error($sformatf("second L2 request for word %h while one is in flight", entry.word));
     end
     if (outstanding > l2_peak_outstanding) l2_peak_outstanding = outstanding;
@@ -961,8 +995,8 @@ module srlu_tb;
 
   function automatic void note_l2_fill(l2_request entry);
     longint key;
-    key = longint'({entry.id, entry.word});
-    if (entry.id[3] !== expected_generation) l2_old_fills++;
+    key = fault_key(entry.epoch, entry.id[2:0], entry.word);
+    if (entry.epoch != core_epoch) l2_old_fills++;
     if (entry.absent) begin
       absent_fill_count++;
       if (absent_fills.exists(key)) absent_fills[key]++;
@@ -994,12 +1028,12 @@ module srlu_tb;
         if (!l2_hold && !hold_ports && !l2fill_stall) l2_presented = pick_l2_fill();
       end
 
-      // Invert the data of old-generation fills, which the unit must drop
+      // Invert the data of fills from before a core reset, which the unit must drop
       if (l2_presented != null && !hold_ports) begin
         l2fill_valid <= 1;
         l2fill_id <= l2_presented.id;
         l2fill_absent <= l2_presented.absent;
-        if (l2_presented.id[3] !== expected_generation) l2fill_data <= ~l2_presented.value;
+        if (l2_presented.epoch != core_epoch) l2fill_data <= ~l2_presented.value;
         else if (l2_presented.absent) l2fill_data <= random_64();
         else l2fill_data <= l2_presented.value;
       end else if (l2fill_valid) begin
@@ -1015,6 +1049,49 @@ module srlu_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Port monitors
+  // ---------------------------------------------------------------------------
+
+  // An L2 ID is outstanding from its request handshake to the fill handshake that carries it, across any core reset.
+  // A ticket is at the L1 from its request handshake to the return handshake that carries it.
+  bit l2_id_outstanding[16];
+  bit ticket_at_l1[64];
+
+  initial begin
+    foreach (l2_id_outstanding[i]) l2_id_outstanding[i] = 0;
+    foreach (ticket_at_l1[i]) ticket_at_l1[i] = 0;
+  end
+
+  function automatic void clear_monitors();
+    foreach (l2_id_outstanding[i]) l2_id_outstanding[i] = 0;
+    foreach (ticket_at_l1[i]) ticket_at_l1[i] = 0;
+  endfunction
+
+  // Close a fill or return before a request of the same edge, which may reuse its ID
+  always @(posedge core_clk) begin
+    if (checks_on) begin
+      if (l2fill_valid && l2fill_ready === 1'b1) begin
+        assert (l2_id_outstanding[l2fill_id])
+        else bench_error($sformatf("L2 fill with id %h, which no fetch has outstanding", l2fill_id));
+        l2_id_outstanding[l2fill_id] = 0;
+      end
+      if (l2req_valid === 1'b1 && l2req_ready) begin
+        assert (!l2_id_outstanding[l2req_id])
+        else bench_error($sformatf("L2 request id %h sent while a fetch with that id is outstanding", l2req_id));
+        l2_id_outstanding[l2req_id] = 1;
+      end
+
+      if (l1ret_valid && l1ret_ready === 1'b1) ticket_at_l1[l1ret_tag[27:22]] = 0;
+      if (l1req_valid === 1'b1 && l1req_ready) begin
+        assert (!ticket_at_l1[l1req_tag[27:22]])
+        else bench_error($sformatf("ticket %0d sent to the L1 while its earlier request has not returned",
+                                   l1req_tag[27:22]));
+        ticket_at_l1[l1req_tag[27:22]] = 1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // MMU model
   // ---------------------------------------------------------------------------
 
@@ -1023,7 +1100,6 @@ module srlu_tb;
   logic prev_mmu_tx_valid;
   logic prev_mmu_tx_ready;
   logic [63:0] prev_mmu_tx_data;
-  bit mmu_reset_seen;
 
   initial begin
     last_inval_all = -1;
@@ -1031,23 +1107,29 @@ module srlu_tb;
     prev_mmu_tx_valid = 0;
     prev_mmu_tx_ready = 0;
     prev_mmu_tx_data = 0;
-    mmu_reset_seen = 0;
   end
+
+  function automatic longint fault_key(int epoch, logic [2:0] entry, word_t word);
+    return longint'({16'(epoch), entry, word});
+  endfunction
 
   function automatic void take_fault_record(logic [63:0] data);
     fault_job job;
     longint key;
+    word_version version;
     job = new();
-    job.generation = data[59];
-    job.entry = data[58:56];
+    job.generation = expected_generation;
+    job.link_generation = record_link_generation(data);
+    job.entry = record_entry(data);
     job.word = data[25:0];
-    key = longint'({job.generation, job.entry, job.word});
+    job.epoch = core_epoch;
+    key = fault_key(job.epoch, job.entry, job.word);
     fault_record_count++;
 
-    if (data[63:60] !== OP_FAULT_RECORD || data[55:26] !== 0)
-      bench_error($sformatf("malformed fault record %h", data));
-    if (!in_reset() && job.generation !== expected_generation)
-      bench_error($sformatf("fault record %h carries the old generation", data));
+    if (!record_well_formed(data)) bench_error($sformatf("malformed fault record %h", data));
+    if (!in_reset() && job.link_generation !== expected_link_generation)
+      bench_error($sformatf("fault record %h carries link generation %0d, expected %0d", data, job.link_generation,
+                            expected_link_generation));
 
     // Send one record for each absent fill of the entry's word
     if (fault_records_for.exists(key)) fault_records_for[key]++;
@@ -1055,25 +1137,33 @@ module srlu_tb;
     if (!absent_fills.exists(key) || fault_records_for[key] > absent_fills[key])
       bench_error($sformatf("fault record %h answers no absent fill of entry %0d", data, job.entry));
 
-    // Leave at most one record of an entry unanswered
+    // Leave at most one record of an entry unanswered within a link generation
     foreach (fault_jobs[i])
-      if (fault_jobs[i].generation == job.generation && fault_jobs[i].entry == job.entry)
+      if (fault_jobs[i].link_generation == job.link_generation && fault_jobs[i].entry == job.entry)
         bench_error($sformatf("second fault record for entry %0d before its reply", job.entry));
+
+    // Fix the answer now when a case wants the reply to reflect the page as it was at the record
+    version = model.current(job.word);
+    job.decided = mmu_decide_at_record;
+    job.decided_error = !version.present && version.error_reply;
 
     job.due = mmu_cycle + longint'(random_range(mmu_latency_min, mmu_latency_max));
     fault_jobs.push_back(job);
   endfunction
 
-  // Reply to a record, making the page present first on retry
-  function automatic void reply_to(fault_job job);
+  // Reply to a record, making the page present first on retry.
+  // A record of an earlier link generation is answered with error, which the unit must drop.
+  function automatic void reply_to(fault_job job, bit flip_bit59 = 0);
     word_version version;
     link_packet packet;
     logic [63:0] data;
     bit error;
     version = model.current(job.word);
-    if (job.generation !== expected_generation) begin
+    if (job.link_generation !== expected_link_generation) begin
       error = 1;
       mmu_old_replies++;
+    end else if (job.decided) begin
+      error = job.decided_error;
     end else if (version.present) begin
       error = 0;
     end else if (version.error_reply) begin
@@ -1082,7 +1172,7 @@ module srlu_tb;
       model.change_word(job.word, version.value, 1, 0, cycle, cycle);
       error = 0;
     end
-    data = fault_reply_packet(job.generation, job.entry, error);
+    data = fault_reply_packet(job.link_generation, job.generation ^ flip_bit59, job.entry, error);
     packet = new(data, 1);
     rx_queue.push_back(packet);
     reply_count++;
@@ -1100,17 +1190,6 @@ module srlu_tb;
 
     if (!in_reset()) mmu_reset_low_cycles <= 0;
     else mmu_reset_low_cycles <= mmu_reset_low_cycles + 1;
-
-    // Forget pending replies when the MMU side resets
-    if (!mmu_rst_n && !mmu_reset_seen) begin
-      mmu_reset_seen = 1;
-      fault_jobs.delete();
-      for (int i = rx_queue.size() - 1; i >= 0; i--) if (rx_queue[i].reply) rx_queue.delete(i);
-      if (rx_presented != null) begin
-        if (rx_presented.reply) rx_presented = null;
-      end
-    end
-    if (mmu_rst_n) mmu_reset_seen = 0;
 
     if (checks_on) begin
       if (mmu_reset_low_cycles >= QUIET_MMU_CYCLES) begin
@@ -1133,7 +1212,7 @@ module srlu_tb;
 
       // Send replies that are due
       for (int i = 0; i < fault_jobs.size(); i++) begin
-        if (fault_jobs[i].due <= mmu_cycle && mmu_rst_n) begin
+        if (fault_jobs[i].due <= mmu_cycle && mmu_rst_n && !mmu_hold) begin
           reply_to(fault_jobs[i]);
           fault_jobs.delete(i);
           i--;
@@ -1184,23 +1263,21 @@ module srlu_tb;
     return 32'd0;
   endfunction
 
-  // Spread the lanes over the given words
+  // Build loads through the record's own methods. Module functions are compiled again at every call, and a lane loop
+  // in each call made the bench's C++ several times larger.
   function automatic load_record load_over(logic [5:0] warp, word_t words[$], logic [31:0] mask);
     load_record load;
     load = new_load(warp);
     load.mask = mask;
-    for (int i = 0; i < LANES; i++)
-      load.address[i] = make_address(words[$urandom % words.size()], 6'($urandom), 16'($urandom));
+    load.spread(words);
     return load;
   endfunction
 
-  // Lane i on word i modulo the count, at a chosen tile
   function automatic load_record load_striped(logic [5:0] warp, word_t words[$], int tile_base);
     load_record load;
     load = new_load(warp);
     load.mask = 32'hffff_ffff;
-    for (int i = 0; i < LANES; i++)
-      load.address[i] = make_address(words[i % words.size()], 6'(tile_base + i), 16'($urandom));
+    load.stripe(words, tile_base);
     return load;
   endfunction
 
@@ -1356,6 +1433,7 @@ module srlu_tb;
 
   // Stop every transfer, so that none falls in the unchecked window after a pin falls
   task automatic quiet_ports();
+    if (reset_in_traffic) return;
     hold_ports = 1;
     @(posedge core_clk);
     @(posedge mmu_clk);
@@ -1418,6 +1496,8 @@ module srlu_tb;
     @(negedge core_clk);
     core_rst_n = 0;
     fall = cycle;
+    core_epoch++;
+    expected_link_generation++;
     model.change_enable(0, fall, fall);
     repeat (length) @(posedge core_clk);
 
@@ -1439,6 +1519,48 @@ module srlu_tb;
     join_none
   endtask
 
+  // Assert both resets together, as at power-on, with no response outstanding
+  task automatic power_cycle(int length);
+    longint fall;
+    $display("power cycle at cycle %0d", cycle);
+    if (l1_queue.size() != 0 || l1_presented != null || l2_queue.size() != 0 || l2_presented != null ||
+        fault_jobs.size() != 0)
+      bench_error("power cycle with a neighbour's response outstanding");
+    quiet_ports();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    mmu_rst_n = 0;
+    fall = cycle;
+    core_epoch++;
+    model.change_enable(0, fall, fall);
+    repeat (length) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    mmu_rst_n = 1;
+    expected_generation = 0;
+    expected_link_generation = 0;
+    drop_loads();
+    clear_monitors();
+    model.note_power_on(cycle);
+    hold_ports = 0;
+  endtask
+
+  // Pulse the core reset alone with the ports already held, and send nothing again
+  task automatic core_pulse(int length);
+    longint fall;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    fall = cycle;
+    core_epoch++;
+    expected_link_generation++;
+    model.change_enable(0, fall, fall);
+    repeat (length) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    expected_generation = !expected_generation;
+    drop_loads();
+  endtask
+
   // Reset the MMU side alone, which keeps the registers
   task automatic mmu_reset(int length);
     link_packet packet;
@@ -1449,6 +1571,7 @@ module srlu_tb;
     @(negedge mmu_clk);
     mmu_rst_n = 0;
     fall = cycle;
+    expected_link_generation++;
     repeat (length) @(posedge mmu_clk);
     send_packet(set_enable_packet(1), packet);
     @(negedge mmu_clk);
@@ -1465,6 +1588,8 @@ module srlu_tb;
 
   `include "review_cases.svh"
   `include "protocol_cases.svh"
+  `include "second_review_cases.svh"
+  `include "coverage_cases.svh"
 
   // Sustained hits, which give the throughput figures and the activity for power
   task automatic run_workload();
@@ -1713,6 +1838,8 @@ module srlu_tb;
                             MISS_ENTRIES));
 
     review_gather_pair();
+    protocol_blocked_warp_throughput();
+    protocol_full_table_throughput();
   endtask
 
   // Keep responses outstanding and reset the core across them
@@ -1821,6 +1948,7 @@ module srlu_tb;
     review_gather_pair();
     review_bank_pair();
     review_way_fill();
+    review_eviction_order();
     review_same_word_misses();
     review_mixed_lanes();
   endtask
@@ -1854,9 +1982,34 @@ module srlu_tb;
     set_all_pressure(0, 1);
   endtask
 
+  task automatic run_part(string name);
+    case (name)
+      "workload": run_workload();
+      "misses": run_misses();
+      "faults": run_faults();
+      "invalidates": run_invalidates();
+      "backpressure": run_backpressure();
+      "tables": run_tables();
+      "core_reset": run_core_reset();
+      "mmu_reset": run_mmu_reset();
+      "coverage": run_coverage();
+      "first_review": run_review();
+      "protocol": run_protocol();
+      "full_table": run_full_table();
+      "refetch": run_refetch();
+      "stale_cache": run_stale_cache();
+      "link_generation": run_link_generation();
+      "double_reset": run_double_reset();
+      "random": run_random();
+      default: fail_now($sformatf("no run named %s", name));
+    endcase
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
+
+  string parts[$];
 
   initial begin
     test_name = "workload";
@@ -1879,20 +2032,14 @@ module srlu_tb;
     check_first_transfers();
     drain();
 
+    // Split the run into parts and run each through one call, since every call of a task is compiled anew
     case (test_name)
-      "workload": run_workload();
-      "misses": run_misses();
-      "faults": run_faults();
-      "invalidates": run_invalidates();
-      "backpressure": run_backpressure();
-      "tables": run_tables();
-      "core_reset": run_core_reset();
-      "mmu_reset": run_mmu_reset();
-      "review": run_review();
-      "protocol": run_protocol();
-      "random": run_random();
-      default: fail_now($sformatf("no run named %s", test_name));
+      "mmu_reset": parts = '{"mmu_reset", "coverage"};
+      "review": parts = '{"first_review", "protocol"};
+      "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset"};
+      default: parts = '{test_name};
     endcase
+    foreach (parts[i]) run_part(parts[i]);
 
     drain();
     wait_cycles(100);

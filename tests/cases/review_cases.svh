@@ -316,3 +316,46 @@ task automatic review_invalidate_fault();
     drain();
   end
 endtask
+
+// Finding 3: evictions in one set follow the bank's toggle, which flips at each eviction
+task automatic review_eviction_order();
+  $display("review 3: eviction order in one set of each bank");
+  set_latencies(4, 20, 6, 12, 4, 10);
+  for (int bank = 0; bank < 4; bank++) begin
+    word_t words[4];
+    int fetched[4];
+    int set;
+    set = 236 + bank;
+    foreach (words[k]) words[k] = fresh_word(bank, set);
+
+    // Fill both ways, then evict twice, each step alone in the bank
+    for (int k = 0; k < 4; k++) begin
+      queue_load(load_on_word(6'(k), words[k]));
+      drain();
+      if (k == 1) begin
+        fetched[0] = l2_requests[words[0]];
+        queue_load(load_on_word(6'd8, words[0]));
+        drain();
+        if (l2_requests[words[0]] != fetched[0])
+          bench_error($sformatf("bank %0d set %0d: second word evicted the first while a way was free", bank, set));
+      end
+    end
+
+    // The two evictions took different ways, so the last two words hit and the first two miss
+    foreach (words[k]) fetched[k] = l2_requests[words[k]];
+    queue_load(load_on_word(6'd9, words[2]));
+    queue_load(load_on_word(6'd10, words[3]));
+    drain();
+    queue_load(load_on_word(6'd11, words[0]));
+    drain();
+    queue_load(load_on_word(6'd12, words[1]));
+    drain();
+    $display("review 3: bank %0d set %0d, fetches after two evictions: %0d %0d %0d %0d", bank, set,
+             l2_requests[words[0]] - fetched[0], l2_requests[words[1]] - fetched[1], l2_requests[words[2]] - fetched[2],
+             l2_requests[words[3]] - fetched[3]);
+    if (l2_requests[words[2]] != fetched[2] || l2_requests[words[3]] != fetched[3])
+      bench_error($sformatf("bank %0d set %0d: the second eviction took the way of the first", bank, set));
+    if (l2_requests[words[0]] != fetched[0] + 1 || l2_requests[words[1]] != fetched[1] + 1)
+      bench_error($sformatf("bank %0d set %0d: a word survived two evictions in a two-way set", bank, set));
+  end
+endtask
