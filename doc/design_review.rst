@@ -95,7 +95,7 @@ Findings
      - serious
      - An invalidate that matches an outstanding or filled entry turns it back
        into a fetch that keeps its waiters. A fill for an entry invalidated
-       meanwhile is not installed.
+       meanwhile is not installed. Finding 15 refines this.
      - Bench run ``test=invalidates`` (before the fill, between fill and
        replay, ``INVAL_ALL``, a hot word and an entry waiting on the MMU). The
        message model. Both pass.
@@ -108,7 +108,7 @@ Findings
      - Each reset also reaches the other domain, either reset empties both
        sides of both queues, and nothing is read or accepted until both sides
        leave reset. An MMU reset alone resolves the lanes that wait on the MMU
-       as fault.
+       as fault. Findings 16 and 17 add to this.
      - Bench runs ``test=core_reset`` and ``test=mmu_reset``, each with a
        transfer waiting on every port as the reset ends, which pass. The
        sign-off crossings check, which has not run yet.
@@ -119,7 +119,9 @@ Findings
      - serious
      - A generation bit toggles at every core reset alone and travels in
        ``l1req_tag`` (now 29 bits), ``l2req_id`` bit 3 and each fault record.
-       Responses of the old generation are dropped.
+       Responses of the old generation are dropped. Findings 17 and 18
+       replace the bit in the fault records and add held tickets and
+       entries.
      - Bench run ``test=core_reset``, which resets the core while the L1, the
        L2 and the MMU all owe a response and delivers them after the reset.
        The message model. Both pass.
@@ -202,4 +204,111 @@ kept here in the same form.
        model holds the new rule, but at a size that runs within five minutes
        it cannot show the livelock under the old rule.
 
-This change has not yet had a review of its own.
+The second review below worked a case through this rule (finding 14).
+
+Second review
+-------------
+
+The plan, with the interface specification and finding 13, was reviewed a
+second time in the same way, by reviewers who had no part in it. They gave
+five cases, and each held against the text as it stood. The first had already
+been fixed by finding 13 in the RTL and the interface specification, although
+the plan's own text still allowed it. The other four changed the invalidate,
+reset and link rules of the interface specification. Those rules were decided
+after the protocol models were checked and are not in the models. In sign-off
+the five runs below are made as one, ``test=second_review``. They are listed
+without a result until sign-off has run them on the committed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Twelve loads of different warps each touch words a, c and d of bank 0,
+       in lane order, and only a is resident. Their first passes cover only
+       a, since the three words share a bank. Eight younger loads each miss
+       one other word and take all eight miss table entries while their fills
+       are held back. The twelve then replay for c and find the table full.
+       Under the plan's rule they are ready again at once, and as the oldest
+       they take every pick, so the waiters that would free the entries are
+       never replayed.
+     - serious
+     - None needed. This is the livelock of finding 13, whose rule already
+       stands in the interface specification and the RTL. A load that found
+       the table full and waits on no entry is ready only once an entry is
+       free.
+     - Bench run ``test=full_table``, which is this case, and the runs of
+       finding 13.
+   * - 15
+     - An ``INVAL_WORD`` reaches an entry whose fetch is outstanding. Under
+       the plan the entry fetches the word again at once with the same
+       ``l2req_id``, so two fetches with one ID are in flight. The L2 returns
+       the new fill first and the old one after it, and the old map word is
+       installed after the invalidate. An entry that waits for the MMU's reply
+       to a fault record has the same hazard with the reply.
+     - serious
+     - An entry never has more than one L2 fetch in flight. An invalidate of an
+       entry whose fetch is outstanding, or whose fault record has been handed
+       to the link, marks it stale. The fill or reply is accepted and dropped
+       when it arrives, and only then is the word fetched again. A record not
+       yet handed to the link is cancelled. Entries not yet fetching, and
+       entries in error, are not changed. The rule for fills was already in the
+       interface specification and the RTL, and the rule for entries that wait
+       on the MMU is new.
+     - Bench run ``test=refetch`` (two invalidates in a row, an invalidate
+       while a reply is owed, fills out of order), and the bench's check in
+       every run that no ``l2req_id`` is sent while a fetch with that ID is
+       outstanding, across core resets.
+   * - 16
+     - The MMU sends ``INVAL_WORD`` for a word and the unit accepts it on
+       ``mmu_rx``. Before the core has taken it from the inbound queue, an
+       MMU reset alone empties the queue. The cached copy of the word
+       survives, and later loads resolve from the old map word.
+     - serious
+     - Each MMU reset alone makes the core perform an invalidate-all, as for
+       ``INVAL_ALL``, because the unit cannot tell which invalidates were
+       lost. ``SET_BASE`` and ``SET_ENABLE`` lost in the same way are sent
+       again by the MMU, which is now a condition on the MMU. The cache's
+       valid bits are flip-flops cleared at power-on, so no lookup can hit on
+       the SRAMs' contents from before.
+     - Bench run ``test=stale_cache`` (an ``INVAL_WORD`` accepted but still
+       queued at an MMU reset, and a power cycle over cached words whose map
+       words were all ones).
+   * - 17
+     - A fault record for word A is sent, and an MMU reset alone follows. The
+       entry goes to error, is released and is taken by word B, whose page is
+       also absent. The MMU then answers A's record with error. The generation
+       bit did not change at the MMU reset, so the reply is taken for B's
+       record and B's lanes resolve as fault.
+     - serious
+     - An 8-bit link generation, cleared at power-on and advanced at each
+       reset of either domain alone, replaces the generation bit in bits 55
+       to 48 of ``FAULT_RECORD`` and ``FAULT_REPLY``. A reply of another link
+       generation is dropped. The condition that the MMU sends no reply after
+       its reset is replaced by one that it answers a record before 255
+       further resets.
+     - Bench run ``test=link_generation`` (a late error reply to a record
+       sent before an MMU reset, with the entry reused).
+   * - 18
+     - A load holding ticket 0 goes to the L1, which answers late. Two core
+       resets alone come 20 cycles apart, so the generation bit has its old
+       value again, and a new load takes ticket 0. The old L1 return then
+       matches both ticket and generation and is written back as the new
+       load's data. A fill owed from before both resets is taken by a new
+       entry in the same way.
+     - serious
+     - A ticket whose L1 request is out stays busy across a core reset
+       alone and is freed only when its return has arrived and been
+       dropped. A miss table entry whose fetch is outstanding is not reused
+       until its fill has arrived and been dropped. The generation bit stays
+       as a second check. The condition that every response arrives before a
+       second core reset is removed.
+     - Bench run ``test=double_reset`` (L1 return, fill and MMU reply owed
+       across two core resets), and the bench's check in every run that no
+       ticket goes to the L1 while an earlier request with that ticket has
+       not returned.

@@ -22,7 +22,9 @@ the repository. They are not built yet, because no routed layout exists.
    * - View
      - Use
    * - GDS
-     - The layout, merged with the cells and the SRAM macros
+     - The layout, merged with the kit's cells. The kit has no layout for its
+       SRAM macros, so they stand in the GDS as empty cells under the
+       macros' names, and the chip's assembly must supply their layout.
    * - LEF
      - Abstract for placement and routing at the shader core, with pins,
        supply straps and obstructions on M1 to M7
@@ -41,9 +43,11 @@ Metal stack
 -----------
 
 The derivative has seven metal layers, M1 to M7, and the block uses all of
-them for signals and supply. No layer above the block is free, so shader-core
-wires must route around it, never over it. The abstract obstructs M1 to M7 over
-the whole core except at the pins.
+them. Signals are routed on M2 to M7 and clock nets on M4 to M7. The grid's
+straps take part of M6 and M7, and M1 and M2 carry the followpin rails. No
+layer above the block is free, so shader-core wires must route around it,
+never over it. The abstract obstructs M1 to M7 over the whole core except at
+the pins.
 
 Pins
 ----
@@ -99,16 +103,40 @@ Clocks and resets
 
 Both clocks must run during reset. Power-on must assert both resets together,
 and each reset must stay low for at least 8 cycles of each clock. The
-interface specification gives what a reset of each domain alone does.
+interface specification gives what a reset of each domain alone does, and
+what the L1, the L2 and the MMU must keep to across such a reset. In
+particular, they must go on answering requests made before it, and the MMU
+must copy the link generation of each fault record into its reply.
 
-Every port register lies within 5% of the core period of the mean clock
+Each clock has its own tree inside the block. The ``core_clk`` tree starts at
+the pin in the centre of the north edge, runs along the long axis and drops
+between the macros, and the SRAMs are clocked from its leaves with the
+registers around them. The ``mmu_clk`` tree is small and stays at the east
+end. Every port register lies within 5% of the core period of the mean clock
 arrival inside the block, and the port budgets in the plan are taken against
 that mean arrival. The Liberty views carry the block's clock insertion delay,
 so you balance the shader core's tree to it.
 
+Scan
+----
+
 In the ``shift`` mode the tester drives both clock ports together at 10 ns with
-``scan_en`` high. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
-Hold ``scan_en`` low in every other mode.
+``scan_en`` high and both resets high. Hold ``scan_en`` low in every other
+mode. The 16 chains run from ``scan_in[k]`` on the west end to
+``scan_out[k]`` on the east end. Their lengths are within 5% of each other and
+are given in the plan. Each ``scan_out`` bit is gated by ``scan_en`` inside the
+block, so it stays low in functional operation.
+
+The port registers act as the block's test wrapper. Each chain begins with
+registers that capture input ports and ends with registers that drive output
+ports, and both kinds are shared out over the 16 chains so that the scan-in and
+scan-out lengths are balanced. With the chains loaded, the block's outputs are
+driven from the scan data and its inputs are captured in the next capture
+cycle, so you can test the wiring between the block and its neighbours without
+testing their logic. ``scan_in`` and ``scan_out`` are timed against
+``core_clk``, and lockup latches inside the chains cover the crossings between
+the two clock trees. ``scan_en`` is buffered at its pin, like every input, and
+a buffer tree inside the block takes it to every scan flop and clock gate.
 
 Power
 -----

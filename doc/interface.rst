@@ -26,6 +26,7 @@ of the same cycle.
 All valids and readies that leave the unit come from registers, and no
 combinational path runs from an input port to an output port. Data outputs carry
 no meaning while their valid is low, so your testbench must not check them then.
+The writeback outputs are the one exception (see `Writeback out`_).
 
 Ports
 -----
@@ -76,7 +77,8 @@ Clocks, resets and scan
      - out
      - 16
      -
-     - Scan chain outputs, bit k ends chain k
+     - Scan chain outputs, bit k ends chain k. Low while ``scan_en`` is
+       low.
 
 Request in
 ~~~~~~~~~~
@@ -164,6 +166,11 @@ Writeback out
      - 16
      - core
      - The load's ``req_dest``
+
+While ``wb_valid`` is low, ``wb_data``, ``wb_status``, ``wb_warp`` and
+``wb_dest`` keep the values of the last writeback handshake, so that the idle
+bus does not toggle. From the start of a reset until the first writeback
+handshake after it, they are unspecified.
 
 L1 request out
 ~~~~~~~~~~~~~~
@@ -274,7 +281,8 @@ L2 map port
      - out
      - 4
      - core
-     - Request ID, bit 3 the generation, bits 2 to 0 the miss table entry
+     - Request ID, bit 3 the core generation bit, bits 2 to 0 the miss table
+       entry
    * - ``l2fill_valid``
      - in
      - 1
@@ -391,7 +399,7 @@ L1 tag
      - Meaning
    * - Generation
      - [28]
-     - Toggles at each core reset alone (see `Resets`_)
+     - The core generation bit (see `Generations`_)
    * - Ticket
      - [27:22]
      - The load's ticket, a row of the status table
@@ -464,12 +472,15 @@ zero in packets that the unit sends and are ignored in packets that it receives.
    * - 5
      - ``FAULT_REPLY``
      - to unit
-     - [59] generation, [58:56] miss table entry, [0] 1 for error and 0 for
-       retry
+     - [58:56] miss table entry, [55:48] link generation, [0] 1 for error and
+       0 for retry
    * - 8
      - ``FAULT_RECORD``
      - to MMU
-     - [59] generation, [58:56] miss table entry, [25:0] word index W
+     - [58:56] miss table entry, [55:48] link generation, [25:0] word index W
+
+Bit 59 carries nothing in either packet. The link generation is given under
+`Generations`_.
 
 The unit accepts packets with any other opcode and drops them. It takes the
 packets that it receives in the order in which they arrive.
@@ -502,8 +513,10 @@ are written only by packets on the MMU link.
        and without L2 traffic
 
 Both registers are reset by the core reset. After a core reset alone the MMU
-must send them again. ``SET_BASE`` does not invalidate cached map words, so the
-MMU must follow a change of base with ``INVAL_ALL``.
+must send them again. An MMU reset alone keeps their values but discards the
+packets still queued inside the unit (see `MMU reset alone`_). ``SET_BASE``
+does not invalidate cached map words, so the MMU must follow a change of base
+with ``INVAL_ALL``.
 
 A packet's effect is visible to all loads whose request handshake comes 64
 ``core_clk`` cycles or more after the packet's ``mmu_rx`` handshake. The order
@@ -543,12 +556,14 @@ eight miss table entries, and the entry sends one fetch to the L2 at
 
   ``l2req_addr`` = (map base + 8 W) mod 2\ :sup:`40`
 
-with ``l2req_id`` = {generation, entry}. All lanes of all loads that need the
-word while the entry is in use wait on the same entry. At most one fetch is
-outstanding for each word and for each ``l2req_id``. When the fill arrives the
-word is installed in the cache and the waiting lanes are replayed. A waiting
-load counts as replayed once its replay pass has left C6 after the fill, and
-the entry is freed when each load that waited on it has been replayed.
+with ``l2req_id`` = {core generation bit, entry}. All lanes of all loads that
+need the word while the entry is in use wait on the same entry. At most one
+fetch is outstanding for each word and for each miss table entry, whatever the
+generation, so the L2 never holds two fetches with the same ``l2req_id`` bits 2
+to 0 and can return fills in any order. When the fill arrives the word is
+installed in the cache and the waiting lanes are replayed. A waiting load
+counts as replayed once its replay pass has left C6 after the fill, and the
+entry is freed when each load that waited on it has been replayed.
 
 The miss table sends at most one fetch every two cycles, and ``l2req_valid``
 is low for at least one cycle after each handshake. Fills and invalidates reach
@@ -567,8 +582,50 @@ A fill with ``l2fill_absent`` set sends a ``FAULT_RECORD`` for its entry to the
 MMU, and the lanes that wait on the entry go on waiting. A ``FAULT_REPLY`` of
 retry makes the entry fetch the word again. A reply of error makes each lane
 that waits on the entry, or that looks the word up while the entry is held,
-resolve as 10. A reply is dropped when its generation is not the current one
-or its entry is not waiting for a reply.
+resolve as 10. A reply is accepted and dropped when its link generation is not
+the current one or its entry is not waiting for a reply. An entry waits for a
+reply from the time the miss table has handed its record to the link side
+until the reply arrives or an MMU reset turns it to error.
+
+Invalidates
+~~~~~~~~~~~
+
+``INVAL_WORD`` drops the word from the residency cache. If a miss table entry
+holds the word, the outcome depends on what the entry is doing when the miss
+table accepts the invalidate. The entry always keeps its waiting lanes, and it
+never has more than one fetch outstanding. A fetch counts as outstanding from
+the first cycle in which it is offered on the port (``l2req_valid`` high),
+because an offered fetch is never withdrawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Entry
+     - Outcome of the invalidate
+   * - Fetch not yet offered
+     - No change. The fetch that is offered later reads the map as it is
+       then.
+   * - Fetch outstanding
+     - The entry is marked stale. Its fill, absent or not, is accepted and
+       dropped when it arrives, and only then is a new fetch sent with the same
+       ``l2req_id``. The waiting lanes resolve from the new fill.
+   * - Filled
+     - The entry goes back to fetching and sends a new fetch. The waiting
+       lanes resolve from the new fill.
+   * - Page absent, record not yet handed to the link
+     - The record is cancelled and never sent. The entry sends a new fetch.
+   * - Page absent, record handed to the link, queued or sent
+     - The entry is marked stale. The ``FAULT_REPLY``, when it comes, is
+       accepted and dropped whatever it says, and the entry then sends a new
+       fetch. An MMU reset before the reply still turns the entry to error.
+   * - Error
+     - No change. Its lanes resolve as 10.
+
+A second invalidate of a stale entry changes nothing more, so any number of
+invalidates before the stale fill or reply arrives give one new fetch.
+``INVAL_ALL`` clears every valid bit of the four banks in one cycle and treats
+each miss table entry as ``INVAL_WORD`` of its own word would.
 
 Latency and throughput
 ----------------------
@@ -633,26 +690,17 @@ resource. Where the order is free, your testbench must accept either outcome.
        lookups in that bank are replayed as for a fill. The order is free for
        loads accepted less than 64 cycles after the packet's handshake (see
        `Registers`_). Later loads do not see the old word.
-   * - An invalidate and an outstanding fetch of the word
-     - The fill of that fetch is not installed and not used. The entry sends
-       a new fetch after the old fill has arrived, and its waiting lanes
-       resolve from the new fill.
-   * - An invalidate and a filled miss table entry
-     - The entry goes back to fetching and keeps its waiting lanes, which
-       resolve from the new fill.
+   * - An invalidate and a miss table entry of the word
+     - As given under `Invalidates`_ for what the entry is doing. The fill or
+       reply that the entry still waits for is dropped, and the lanes resolve
+       from a fetch sent after the invalidate.
    * - An invalidate and a fill of one word
      - They reach the bank in the order in which the miss table accepted
        them. The fill of a fetch sent before the invalidate is dropped, and
        the fill of the fetch sent after it is installed.
-   * - An invalidate and an entry waiting for a ``FAULT_REPLY``
-     - The entry is not changed, and the reply decides. A retry fetches the
-       map word as it is then, and an error resolves the entry's lanes as
-       10.
-   * - An invalidate and an entry in error
-     - The entry is not changed, and its lanes resolve as 10.
-   * - ``INVAL_ALL``
-     - Every cached word is dropped at once, and each miss table entry is
-       treated as for ``INVAL_WORD`` on its own word.
+   * - Two invalidates of one word in a row
+     - One new fetch, sent after the fill or reply that was outstanding at
+       the first invalidate.
    * - More missing words than free miss table entries
      - Lanes that find the table full wait until an entry is free, and then
        look their words up again. Only the latency changes.
@@ -671,6 +719,21 @@ resource. Where the order is free, your testbench must accept either outcome.
      - A ticket is freed at the writeback handshake and can go to a load
        accepted in the next cycle. The old load's L1 return has already
        arrived, and the two cannot be confused.
+   * - A core reset alone and an L1 request that the L1 still holds
+     - The ticket stays busy across the reset and any further resets. The
+       return is accepted and dropped, with no writeback, and only then is the
+       ticket free. A new load never gets a ticket whose return is still
+       owed.
+   * - A core reset alone and a fetch that the L2 still holds
+     - The entry is emptied but not given to a new word until the fill has
+       arrived. The fill is accepted and dropped, whatever its generation
+       bit.
+   * - A reset and a fault record that the MMU still holds
+     - The link generation has moved on, so the reply to the record is
+       accepted and dropped.
+   * - An MMU reset alone and an invalidate still in the inbound queue
+     - The invalidate is lost, and the unit performs an invalidate-all in its
+       place (see `MMU reset alone`_).
    * - Two loads of one warp
      - The younger load never reaches the L1 or the writeback port before the
        older one, even when the younger resolves first.
@@ -695,7 +758,7 @@ testbench's models must keep to them too.
      - Accepts a request whose mask is empty, and returns it.
    * - L1
      - Returns each request exactly once, with ``l1ret_mask`` and ``l1ret_tag``
-       equal to the request's.
+       equal to the request's, also when resets of the unit come in between.
    * - L1
      - Returns the requests of one warp (tag bits 21 to 16) in the order in
        which it accepted them. Requests of different warps can return in any
@@ -706,11 +769,18 @@ testbench's models must keep to them too.
        The plan derives the bound from the 64 tickets.
    * - L2
      - Answers each fetch with exactly one fill that carries the fetch's
-       ``l2req_id``. Fills can return in any order.
+       ``l2req_id``, also when resets of the unit come in between. Fills can
+       return in any order.
    * - MMU
-     - Answers each ``FAULT_RECORD`` with exactly one ``FAULT_REPLY`` carrying
-       its generation and entry. After an MMU domain reset it sends no reply
-       to a record received before that reset.
+     - Answers each ``FAULT_RECORD`` with one ``FAULT_REPLY`` that carries the
+       record's entry and link generation unchanged. An MMU domain reset may
+       drop the records that the MMU holds. A record is answered, or dropped,
+       before 255 further resets of either domain have begun.
+   * - MMU
+     - After an MMU domain reset, sends again each ``SET_BASE`` and
+       ``SET_ENABLE`` whose ``mmu_rx`` handshake came less than 64
+       ``core_clk`` cycles before ``mmu_rst_n`` fell, because the reset may
+       have discarded it.
    * - Clocks
      - Both clocks run during reset and while the other domain is in reset.
    * - Resets
@@ -719,10 +789,6 @@ testbench's models must keep to them too.
    * - Resets
      - Both resets are low together only when no neighbour has a response
        outstanding to the unit, as at power-on.
-   * - Resets
-     - The generation bit covers one core reset. After a core reset alone,
-       all responses to requests made before it must have reached the unit
-       before the next core reset alone is asserted.
    * - Scan
      - ``scan_en`` is held low outside the shift mode.
 
@@ -754,30 +820,52 @@ synchronized first.
        it.
    * - Both pins high again
      - ``mmu_rx_ready`` and the core domain's readies rise only once both
-       domains are out of reset, within 100 ``core_clk`` cycles. The first
-       transfer on each port after that is handled normally.
+       domains are out of reset, within 100 ``core_clk`` cycles, and
+       ``req_ready`` also waits for a free ticket. The first transfer on each
+       port after that is handled normally.
 
 Power-on
 ~~~~~~~~
 
-Power-on asserts both resets. The generation bit is cleared while both domains
-are in reset. Tickets, the miss table, the cache, both two-clock queues and the
-registers start empty or at their reset values.
+Power-on asserts both resets. Whenever both domains are in reset at once, the
+unit is set as at power-on. The core generation bit and the link generation
+are cleared, every ticket is free, no miss table entry is held for a fill, and
+the miss table, the cache, both two-clock queues and the registers are empty
+or at their reset values. The cache's valid bits are flip-flops cleared by the
+reset, so no lookup can hit on what the tag and data SRAMs held before, and
+every word is fetched before its first use. A response still owed from before
+such a reset could be taken for a new one, which is why both resets may be low
+together only when no response is outstanding.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset with ``mmu_rst_n`` held high has this outcome:
 
-- Loads accepted before it are lost and are not written back. All tickets
-  become free.
+- Loads accepted before it are lost and are not written back.
+- Every ticket becomes free except those whose L1 request has been handed over
+  (``l1req`` handshake) and whose return has not yet been taken. Those stay
+  busy across this and any further resets. When the return of such a ticket
+  arrives it is accepted and dropped, without a writeback, and the ticket is
+  free from then on. ``req_ready`` therefore stays low after the reset while
+  every ticket is still owed by the L1. Under the conditions on the
+  neighbours, every return that carries the old generation bit belongs to such
+  a ticket.
 - The miss table and the residency cache are emptied, map base and map
-  enable return to 0, and an invalidate not yet completed is dropped.
+  enable return to 0, and an invalidate not yet completed is dropped. An
+  entry whose fetch has been handed over (``l2req`` handshake) and not yet
+  answered is not given to a new word until its fill has arrived. That fill is
+  accepted and dropped, and the entry is free from then on. A fetch that was
+  offered but not handed over is withdrawn by the reset.
 - Fault records not yet sent and packets received but not yet taken are
   discarded, because both two-clock queues are emptied.
-- The generation bit toggles. L1 returns, fills and ``FAULT_REPLY`` packets
-  that carry the old generation are accepted and dropped, so that a response
-  to a request made before the reset is not taken for a new one.
+- The core generation bit toggles and the link generation advances by one.
+  L1 returns and fills that carry the old generation bit are accepted and
+  dropped, and so is every ``FAULT_REPLY`` to a record sent before the reset.
+
+A response to a request made before a core reset alone can therefore arrive at
+any time after it, also after further resets, and it is never taken for a
+response to a newer request.
 
 MMU reset alone
 ~~~~~~~~~~~~~~~
@@ -785,19 +873,59 @@ MMU reset alone
 An MMU reset with ``core_rst_n`` held high has this outcome:
 
 - Fault records not yet sent and packets still in the inbound queue are
-  discarded. A packet that the core has already taken keeps its effect, and an
-  invalidate that was waiting for the miss table still completes.
-- Each miss table entry of an absent page, whose fault record is queued or
-  already sent, goes to error, and its lanes resolve as 10. Until the entry is
-  released, a lane of a later load that looks up its word also resolves as
-  10, as after an error reply. A lane of a load accepted after the reset can
-  therefore resolve either as 10 or from the map word, and your testbench
-  must accept both.
+  discarded. This includes ``SET_BASE`` and ``SET_ENABLE``, so map base and
+  map enable keep the value they had, and the MMU must send such packets again
+  (see `Conditions on the neighbours`_). A packet that the core has already
+  taken keeps its effect, and an invalidate that was waiting for the miss
+  table still completes.
+- The core performs an invalidate-all as soon as it sees the MMU domain enter
+  reset, with the same outcome as an ``INVAL_ALL`` packet. This is done because
+  an ``INVAL_WORD`` or ``INVAL_ALL`` that the unit had accepted on ``mmu_rx``
+  may still have been in the inbound queue and lost with it, and the unit
+  cannot tell which words it named. Every cached word is then fetched again on
+  its next use, which changes only the latency.
+- Each miss table entry of an absent page goes to error, whether its fault
+  record was sent or not and also when an invalidate has marked it stale, and
+  its lanes resolve as 10. Until the
+  entry is released, a lane of a later load that looks up its word also
+  resolves as 10, as after an error reply. A lane of a load accepted after the
+  reset can therefore resolve either as 10 or from the map word, and your
+  testbench must accept both.
+- The link generation advances by one, so a reply to a record sent before the
+  reset is accepted and dropped. The core generation bit does not change.
 - All ports pause while the MMU domain is in reset. No load is lost, and
   each load accepted before the reset is written back once. A
   writeback that was offered when the reset came is offered again after it.
-- Map base and map enable keep their values.
-- The generation bit does not change.
+
+Generations
+~~~~~~~~~~~
+
+Two counters in the core domain tell responses to requests made before a reset
+from responses to newer ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 26 48
+
+   * - Counter
+     - Bits
+     - Carried in
+     - Changes
+   * - Core generation bit
+     - 1
+     - ``l1req_tag`` bit 28, ``l2req_id`` bit 3
+     - Cleared at power-on. Toggles at each core reset alone.
+   * - Link generation
+     - 8
+     - ``FAULT_RECORD`` and ``FAULT_REPLY`` bits 55 to 48
+     - Cleared at power-on. Advances by one, modulo 256, at each core reset
+       alone and at each MMU reset alone.
+
+Each counter changes once per reset, when the reset is seen in the core
+domain. One bit cannot tell apart two core resets, so the L1 and the L2 are
+covered by the held tickets and entries above, and the bit is a second check.
+The link generation repeats only after 256 resets, which the MMU's condition
+under `Conditions on the neighbours`_ rules out for a record still unanswered.
 
 Scan
 ----

@@ -25,7 +25,9 @@ interface specification gives under Lane address.
 
 Every accepted load takes one of 64 tickets and keeps it until its writeback.
 The ticket names the load's row in the status table, in the six address SRAMs
-and in the replay queue.
+and in the replay queue. A ticket whose L1 request is out stays busy across a
+core reset alone until the L1 has returned it, so that a late return can never
+be matched to a newer load.
 
 A pass of a load through the coalescer covers at most ``LOOKUP_SLOTS`` distinct
 map words, at most one in each bank, taken in lane order. The parameter is
@@ -54,6 +56,14 @@ well, so that a replayed lane cannot miss again on a word evicted in between. A
 word that missed at C3 and finds its entry in error at the C6 compare is not
 resolved in that pass, and its lanes resolve as fault on the next pass.
 
+An entry never has more than one L2 fetch in flight. When an invalidate finds
+its entry waiting for a fill, or for the MMU's reply to a fault record, the
+entry is marked stale, drops that fill or reply when it arrives, and only then
+fetches the word again. An entry with a fetch outstanding is also kept from
+reuse across a core reset alone until the fill has arrived. The L2 can
+therefore return fills in any order, and the 3-bit entry in ``l2req_id`` is
+never ambiguous.
+
 A load whose lanes find the table full, and that waits on no entry, is ready
 again once an entry is free. If such loads were ready at once, the oldest of
 them would take every pick, and the loads whose replays release the entries
@@ -66,13 +76,24 @@ Only one fill or invalidate works on the banks at a time. A fill of a word that
 the set already holds replaces it in place. Otherwise an invalid way is
 replaced first, and else the way named by the bank's toggle bit, which flips at
 each eviction. Valid bits are kept in 2,048 flip-flops, so that a core reset or
-``INVAL_ALL`` clears them in one cycle.
+``INVAL_ALL`` clears them in one cycle. An MMU reset alone makes the core
+perform the same invalidate-all, because invalidates that the unit had
+accepted may have been lost in the inbound queue.
 
 The fault path, the invalidate rules and the reset rules are given in the
 interface specification. They were model-checked in two Murphi models before
 the replay queue and miss table RTL was written. The notes titled Protocol
 models give their sizes, the rules that their counterexamples fixed, and what
 each model leaves out.
+
+The second review of the plan changed four of these rules after the models
+were checked: the invalidate of an entry that waits on the MMU, the
+invalidate-all at an MMU reset alone, the 8-bit link generation on the MMU link,
+and the tickets and entries held across a core reset alone. The models still
+check the earlier rules (an invalidate leaves an entry that waits on the MMU
+as it is, and every response must arrive before a second core reset alone).
+The new rules have not been model-checked. The design review gives what covers
+each of them.
 
 Pipeline
 --------
@@ -249,6 +270,15 @@ sides of both queues. The core neither reads the inbound FIFO nor raises
 are not reset apart. Datapath registers that a valid bit qualifies have no
 reset. The outcome of each reset alone is given in the interface specification
 under Resets.
+
+Responses to requests made before a reset are recognized in two ways. A core
+reset alone toggles a generation bit that travels in ``l1req_tag`` and
+``l2req_id``, and every reset of one domain alone advances an 8-bit link
+generation that travels in fault records and their replies. A response of an
+old generation is accepted and dropped. One bit cannot tell two core resets
+apart, so a ticket or miss table entry whose L1 return or fill is still owed is
+held across a core reset alone until that response has arrived and been
+dropped. Only power-on, with both resets low together, clears these marks.
 
 Stage registers are clock gated by their valid and stall conditions through
 ``clock_gate``, whose test enable is ``scan_en``.
@@ -490,11 +520,13 @@ The bank channels are 16.5 um wide and the centre gap 26 um, so the span is
 100.3 + 4 x 16.5 + 26 = 192.3 um, centred on the core. A channel that pins face
 is 16.5 um wide so that its rows stay longer than 14 um inside the 1 um row
 halos, because shorter rows beside a macro get no tap. Macros back to back
-stand at least 2 um apart. The miss table logic is fenced into the west end
-column beside the L2 pins. The status table stands unrotated at the south edge
-of the macro band in the centre gap, near the ``l1ret_tag`` pins. It is 28 um
-high, which is why it first did not fit a port band. The fault queue stands
-under address SRAM 5, east edges flush, by the MMU pins.
+stand at least 2 um apart. The two tag macros of a column stand 0.288 um apart,
+because their M4 supply pins touch when they abut, so a column is 84.29 um
+tall. The miss table logic is fenced into the west end column beside the L2
+pins. The status table stands unrotated at the south edge of the macro band in
+the centre gap, near the ``l1ret_tag`` pins. It is 28 um high, which is why it
+first did not fit a port band. The fault queue stands under address SRAM 5,
+east edges flush, by the MMU pins.
 
 Address SRAM k holds lane address bits 256k to 256k + 255, so its lanes centre
 on lane (256k + 128) / 48. Each address SRAM stands as near that as the bank
@@ -569,9 +601,11 @@ Structure
 ~~~~~~~~~
 
 Followpin rails on M1 and M2 join vertical straps on M7 through via stacks.
-Horizontal straps on M6 form a mesh of their own, joined to M7 only, because
-M6 runs parallel to the rails. M5 straps over each macro join its M4 supply
-pins to M6. The feed points land on M7.
+Horizontal straps on M6 lie over rails of their own net and form a mesh of
+their own, since M6 runs parallel to the rails and cannot join them directly.
+The mesh joins M7 wherever an M6 strap crosses an M7 strap of its net. M5
+straps over each macro join its M4 supply pins to M6. The feed points land on
+M7.
 
 .. list-table::
    :header-rows: 1
@@ -618,8 +652,13 @@ In die coordinates the VSS straps on M7 lie at x = 2.08 + 5.76k um and the VDD
 straps at x = 4.96 + 5.76k um. On M6 the VSS straps lie at y = 2.16 + 4.86k um
 and the VDD straps at y = 4.59 + 4.86k um.
 
-The V6 cuts between M6 and M7 are spaced at 0.078 um, because the default via
-arrays break the deck's V6 spacing.
+The V6 cuts of the via stacks are spaced at 0.078 um, because the default via
+arrays break the deck's V6 spacing. At each crossing of the mesh with M7 the
+rail's stack already stands under the M7 strap. The mesh is therefore joined
+there by a single row of four V6 cuts at the same pitch, which falls exactly on
+the stack's cuts. A full V6 array beside the stack breaks the cut spacing, and
+with no mesh vias at all the grid generator drops every M6 strap that crosses
+no macro.
 
 Feed points
 ~~~~~~~~~~~
@@ -676,36 +715,176 @@ was the centre gap beside the status table. That estimate only sized the grid.
 The drop of record is the sign-off figure at its own corner and activity, which
 is open until the first routed run.
 
-Clock tree
-----------
+Clock trees
+-----------
 
-The ``core_clk`` pin is at the centre of the north edge. The tree runs a trunk
-along the long axis in each port band and drops through the channels between
-the macros. The SRAM clock pins hang on the register tree, not on a separate
-macro tree, to avoid clocking the macros ahead of their flops. The port
-registers on all four edges must lie within sign-off's window around the mean
-clock arrival, 5% of the period (46.9 ps on ``core_clk``). ``mmu_clk`` has a
-small tree of its own at the east end.
+The ``core_clk`` pin is at the centre of the north edge. Its tree runs a trunk
+along the long axis in each port band and drops into the macro band through
+the channels between the macros, because the macros block M1 to M4 and take
+no buffers. The tree builder estimates its wires on M5, the layer of the
+trunks and drops, rather than on the kit's default, which is close to M2, so
+that the tree buffers are sized for the wires they drive.
+
+``mmu_clk`` enters at the east end and has a small tree of its own there for
+the MMU link, the read side of the fault queue and the write side of the
+inbound FIFO.
+
+The SRAM clock pins are taken off their nets before the trees are built.
+Left on the nets, they would get a macro tree of their own, clocked ahead of
+the registers around them, which costs setup on the paths into the macros and
+hold on the paths out of them. Once the trees are built, each SRAM clock pin
+is joined to a leaf net of the register tree of its own clock, the one with a
+register nearest to the pin. The search for a leaf stops at clock gates, so
+each macro hangs on an ungated leaf, and the fault queue's read side hangs on
+the ``mmu_clk`` tree. A leaf takes one macro at most, because a macro clock
+pin loads a leaf buffer as much as a dozen registers, and a leaf net that a
+macro makes long is buffered again.
+
+A clock gate that drives many registers would sit high in its tree, and its
+enable would have to arrive a whole subtree ahead of the registers' data.
+Before the tree is built, each such gate is therefore copied once for every
+group of nearby loads, and each copy is placed among its own group. The enable
+nets, which now reach copies across the block, are buffered before timing
+repair.
+
+With both trees built, the constraints are read again so that the port delays
+count from the mean arrival of the built tree, and setup and hold are repaired
+with propagated clocks at the slow and the fast corner. Hold repair may use the
+kit's delay cells, which the flow bars by default, because most hold misses
+are on the short scan paths between neighbouring flops, where one delay cell
+takes the place of several buffers. The port registers on all four edges must
+lie within sign-off's window around the mean clock arrival, 5% of the period
+(46.9 ps on ``core_clk``). The tree builder is given a skew bound, because it
+would otherwise spend skew on setup and move port registers out of that
+window.
+
+In the shift mode the tester drives both clock ports together at 10 ns. The
+two trees still differ in delay, and the lockup latches given under Scan
+absorb that difference.
 
 Scan
 ----
 
 Scan flops replace all flip-flops after the floorplan, and 16 chains are
-stitched by location after the first global placement. The port registers form
-the wrapper boundary. Input-port registers head the chains and output-port
-registers end them. The chains are partitioned and balanced as A. M. Amory's
-thesis, "Lógica e Escalonamento de Teste para Sistemas com Redes Intra-Chip
-Baseadas em Topologia de Malha" (UFRGS, 2007), describes in chapter 5, Test
-Wrappers for Cores, section 5.3.3, Partitioning and Ordering of Wrapper Chain
-Items.
+stitched by location after the first global placement. The chains are
+partitioned and ordered as A. M. Amory's thesis, "Lógica e Escalonamento de
+Teste para Sistemas com Redes Intra-Chip Baseadas em Topologia de Malha"
+(UFRGS, 2007), describes for wrapper chains in chapter 5, Test Wrappers for
+Cores, section 5.3.3, Partitioning and Ordering of Wrapper Chain Items. The
+port registers form the wrapper boundary, and the other registers take the
+place of the core's internal chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Class
+     - Registers
+     - Place in a chain
+   * - Input-port
+     - Registers whose D input a data or control input port reaches through
+       logic alone, with no register between
+     - Head
+   * - Inner
+     - All other registers
+     - Middle
+   * - Output-port
+     - Registers that drive a data or control output port through logic
+       alone
+     - Tail
+
+Clock, reset and scan ports take no part in the classes, so the reset
+synchronizers are inner registers. A register that is both input-port and
+output-port counts as input-port.
+
+The classes are shared out over the 16 chains in the order that the section
+gives. The inner registers go first, with each share going to the chain that is
+shortest so far. The input-port registers follow, so that the longest scan-in
+length (input-port and inner registers) is as short as it can be, and then the
+output-port registers, so that the longest scan-out length is as short as it
+can be. The section shares out last the cells of ports that carry test data in
+parallel, and the block has none. Each share is a run of its class from west to
+east, ordered in a serpentine over strips eight rows (2.16 um) tall, so that
+each chain covers one slice of the long axis and its wires stay short.
+
+The second stage of a synchronizer follows its first stage directly in the
+chain, so that the first stage drives nothing but the second, as the crossings
+check requires. The ``mmu_clk`` registers sit at the east end, so only the
+easternmost chains hold them. Within each class of a chain they are kept
+together, so that the chain hands over between the trees as seldom as it can.
+Every chain begins and ends on a ``core_clk`` register, because the constraints
+time ``scan_in`` and ``scan_out`` against ``core_clk``.
+
+A lockup latch is placed wherever a chain passes from a register on one clock
+tree to a register on the other. The latch is open while its launching clock
+is low, so the next register captures the value that the launching register
+held before the edge, whatever the skew between the trees. A change between a
+gated and an ungated branch of one clock gets no latch. Sign-off times those
+shift paths, and the flow repairs their hold, because the constraints that
+the flow reads leave ``scan_en`` free.
+
+``scan_en`` enters at the centre of the north edge. It drives the scan enable
+of every scan flop and the test enable of every clock gate. Timing-driven
+placement buffers it like any other timed input, into a deep tree of small
+buffers, so the stitching step rebuilds that tree from the pin's buffer down,
+with a bounded number of loads on each net. Each ``scan_in`` pin on the west
+end has a buffer next to it. Each ``scan_out`` pin on the east end is driven
+by an AND gate of its chain's tail and ``scan_en``, so that the output is low
+outside the shift mode, as in the RTL, and known after reset.
 
 With F scan flops each chain holds F / 16, rounded up or down, and the longest
 chain may be at most 5% longer than the shortest. The synthesis of the RTL as
 committed has 41,486 registers, which gives chains of about 2,593 flops, and one
-load of the chains then takes 2,594 x 10 ns = 25.9 us. The stitching on the
-placed design gives 2,591 to 2,594 flops a chain (0.12% apart). A lockup latch
-is placed wherever a chain passes from one clock tree to the other. The
-project's own shift simulation flushes all 16 chains.
+load of the chains then takes 2,594 x 10 ns = 25.9 us. On the placed design
+of run place-s4 the chains hold 2,592 to 2,593 flops (0.04% apart), with 352 or
+353 input-port registers at each head, 175 or 176 output-port registers at each
+tail, and 8 lockup latches in all. The project's own shift simulation must
+flush all 16 chains of the final netlist.
+
+Layout flow
+-----------
+
+The layout runs from the synthesized netlist through the stages below. Each
+stage is a step of the flow with the project's own hook, and the hooks find
+every object by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Work
+   * - Floorplan
+     - Outline, pins by lane slice, flip-flops swapped for scan flops
+   * - Macro placement
+     - The 16 macros in the order and orientation given under Macros
+   * - Taps and grid
+     - Tap cells, followpin rails, the M5, M6 and M7 straps and the grid
+       report
+   * - Global placement
+     - Placement, then the 16 scan chains stitched by location
+   * - Detailed placement
+     - Legalization, setup repair with ideal clocks and the placed checks
+   * - Clock trees
+     - Both trees built, the SRAM clock pins joined to the register trees,
+       setup and hold repaired at both corners with propagated clocks
+   * - Routing
+     - Global routing, antenna repair, detailed routing with DRC repair
+   * - Finishing
+     - Filler cells, extraction, the final netlist and DEF, functional timing
+       at both corners with ``scan_en`` held low, and the GDS merged with the
+       kit's cells
+
+Signals are routed on M2 to M7. M1 carries only the cells' pins and the
+followpin rails. Clock nets are routed on M4 and above, near the M5 that their
+estimate assumed. No layer above M7 can be reached, because the seven-layer
+technology has no via rule from M7 upwards, so the router cannot leave the
+stack that the derivative keeps. Global routing keeps back less of M6 and M7
+as margin than of the lower layers, because the straps already take part of
+their tracks and every east-west wire over the macros must use M6. The grid
+shares M6 and M7 with the signals, and the share of their tracks that the grid
+takes is counted again on the routed database, since only that figure stands
+with the sign-off result.
 
 Synthesis and size
 ------------------
