@@ -20,6 +20,8 @@ SIGNOFF_CORES ?= 8
 include flow/tech/tech.mk
 include tools/tools.mk
 include flow/flow.mk
+include tools/scan.mk
+include tools/checks.mk
 -include model/model.mk
 
 .PHONY: help test bench signoff signoff-early signoff-function clean
@@ -31,6 +33,12 @@ help:
 	@echo "make synth           synthesis into build/synth"
 	@echo "make layout-ci       the flow through global placement, with its checks"
 	@echo "make equivalence     the synthesized netlist proved equal to the RTL"
+	@echo "make layout-final    the flow to the routed database, DEF, netlist and GDS"
+	@echo "make layout-reports  clock tree, grid tracks, floorplan, SLVT share and picture of the final layout"
+	@echo "make scan-chains     the chain report on the final database"
+	@echo "make scan-shift      the shift simulation through every chain of the final netlist"
+	@echo "make x-check         the four-state reset check on the RTL"
+	@echo "make x-check-netlist the same on the synthesized netlist"
 	@echo "make signoff         every level from a clean checkout, then the whole sign-off"
 
 # Bench in Verilator
@@ -58,10 +66,22 @@ test:
 	scripts/ci_checks.sh
 
 # Whole sign-off from a clean build
+# The own scripts run first, and each failure is counted, so that the
+# sign-off always runs and the summary names every miss.
+SIGNOFF_SCRIPTS = layout-reports scan-shift x-check x-check-netlist
+
 signoff:
 	@echo "Rebuilding every result and running the whole sign-off"
 	$(MAKE) --no-print-directory layout-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	@failed=""; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "=== sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
+	echo "Every script and the sign-off passed"
 
 clean:
 	rm -rf build/*
