@@ -877,7 +877,7 @@ An MMU reset with ``core_rst_n`` held high has this outcome:
   map enable keep the value they had, and the MMU must send such packets again
   (see `Conditions on the neighbours`_). A packet that the core has already
   taken keeps its effect, and an invalidate that was waiting for the miss
-  table still completes.
+  table is carried out as part of the invalidate-all below.
 - The core performs an invalidate-all as soon as it sees the MMU domain enter
   reset, with the same outcome as an ``INVAL_ALL`` packet. This is done because
   an ``INVAL_WORD`` or ``INVAL_ALL`` that the unit had accepted on ``mmu_rx``

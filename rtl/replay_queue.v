@@ -302,10 +302,12 @@ module replay_queue (
     assign c6_resident = resident[c6_ticket];
 
     // Hold miss entries that a queued load still waits on
+    // An entry being written from the stage is counted by the stage's waits alone. Its own field is not written yet at
+    // its first park, and would make the release unknown in a four-state netlist.
     always @(*) begin
         waited_entries = stage_valid ? stage_wait : 8'd0;
         for (index = 0; index < 64; index = index + 1) begin
-            if (queued[index]) begin
+            if (queued[index] & ~stage_onehot[index]) begin
                 waited_entries = waited_entries | wait_on[index];
             end
         end
