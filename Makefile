@@ -54,7 +54,7 @@ signoff-function:
 	@echo "Running the sign-off checks $(SIGNOFF_FUNCTION_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Early constraints check on the placed design
 signoff-early: layout-place

@@ -33,7 +33,9 @@ verdict_ok() {
 }
 
 check function   make --no-print-directory signoff-function
+check x-check    make --no-print-directory x-check
 check synthesis  make --no-print-directory synth
+check x-netlist  make --no-print-directory x-check-netlist
 check placement  make --no-print-directory layout-ci
 check equivalence make --no-print-directory equivalence EQ_NETLIST=build/layout/results/asap7/srlu/base/3_place.v
 check early      make --no-print-directory signoff-early
