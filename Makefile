@@ -70,6 +70,9 @@ test:
 # sign-off always runs and the summary names every miss.
 SIGNOFF_SCRIPTS = layout-reports scan-shift x-check x-check-netlist
 
+# Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@echo "Rebuilding every result and running the whole sign-off"
 	$(MAKE) --no-print-directory layout-final
@@ -79,7 +82,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	echo "=== sign-off"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
 	echo "Every script and the sign-off passed"
 
