@@ -31,10 +31,7 @@ set_load 5 [all_outputs]
 # Scan enable
 # The layout flow exports SCAN_ENABLE_FREE so that its hold repair also covers the shift paths, which the held
 # enable would hide. Sign-off reads this file without it.
-if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-    set_input_delay -clock core_clk -max 468.75 [get_ports scan_en]
-    set_input_delay -clock core_clk -min 0 [get_ports scan_en]
-} else {
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     # Hold scan_en low because the tester raises it in shift mode only
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -57,6 +54,14 @@ proc set_port_budget {outside budget patterns} {
     }
 }
 
+# Free scan enable in the layout flow
+# The tester holds scan_en for whole shift cycles and sign-off holds it in both modes, so it is given no
+# external delay. Its delays count from the mean arrival, because it reaches every flop of both trees.
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
+
 # Request in and writeback out
 set_port_budget $core_outside 375 {req_* wb_*}
 
@@ -77,26 +82,32 @@ set_port_budget $mmu_outside 625 {mmu_tx_* mmu_rx_*}
 set_port_budget $core_outside 468.75 {scan_in[*] scan_out[*]}
 
 # Resets
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock mmu_clk 0 [get_ports mmu_rst_n]
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$mmu_outside 0 [get_ports mmu_rst_n]
 
-# Bound core_rst_n to one core period and drop its hold check, because it is asynchronous at the pin and
-# reaches only reset synchronizers in both domains
+# Bound core_rst_n to one core period, because it is asynchronous at the pin and reaches only reset
+# synchronizers in both domains
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 
-# Bound mmu_rst_n to one core period and drop its hold check, because it is asynchronous at the pin and
-# reaches only reset synchronizers in both domains
+# Bound mmu_rst_n to one core period for the same reason
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports mmu_rst_n]
-set_false_path -hold -from [get_ports mmu_rst_n]
 
 # Clock domain crossings
-# Bound core to MMU paths to one core period and drop their hold check. They end on synchronizers or on FIFO
-# words that a synchronized Gray pointer qualifies, and the bound keeps pointer skew under a write period.
+# Bound core to MMU paths to one core period. They end on synchronizers or on FIFO words that a synchronized
+# Gray pointer qualifies, and the bound keeps pointer skew under a write period.
 set_max_delay -ignore_clock_latency 937.5 -from [get_clocks core_clk] -to [get_clocks mmu_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mmu_clk]
 
-# Bound MMU to core paths to one core period and drop their hold check, for the same reason in the other
-# direction
+# Bound MMU to core paths to one core period for the same reason
 set_max_delay -ignore_clock_latency 937.5 -from [get_clocks mmu_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks mmu_clk] -to [get_clocks core_clk]
+
+# Hold on resets and crossings
+# Shift mode checks hold on the reset pins and between the trees, because the tester clocks both trees
+# together. The layout flow repairs with this file alone, so it keeps those checks to cover shift mode.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    # Drop hold from the resets, which are asynchronous at the pins and reach only reset synchronizers
+    set_false_path -hold -from [get_ports {core_rst_n mmu_rst_n}]
+
+    # Drop hold between the clocks, whose crossings end on synchronizers or on Gray-qualified FIFO words
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mmu_clk]
+    set_false_path -hold -from [get_clocks mmu_clk] -to [get_clocks core_clk]
+}

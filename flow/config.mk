@@ -26,6 +26,12 @@ override export KLAYOUT_TECH_FILE = $(TECH_DIR)/asap7_7m.lyt
 # Libraries and corner
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
+
+# Repair and report at the slow and the fast corner
+# The memories have one Liberty view, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
@@ -53,7 +59,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # Power grid
 export PDN_TCL = $(HOOKS)/pdn.tcl
-export POST_PDN_TCL = $(HOOKS)/grid_report.tcl
+export POST_PDN_TCL = $(HOOKS)/grid_vias.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -64,3 +70,22 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Clock trees
+# The hooks build both trees and then repair timing with propagated clocks,
+# so the flow's own repair in this stage is skipped.
+export PRE_CTS_TCL = $(HOOKS)/clock_tree.tcl
+export POST_CTS_TCL = $(HOOKS)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl
+export SKIP_REPORT_METRICS = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final
+export POST_FINAL_REPORT_TCL = $(HOOKS)/final_timing.tcl

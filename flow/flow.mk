@@ -2,18 +2,32 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
+LAYOUT_CPUS ?= 0-7
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/srlu_func.sdc
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/srlu/base
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/srlu/base
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/srlu/base
 LAYOUT_PLATFORM = $(LAYOUT_DIR)/platform
-LAYOUT_INPUTS = flow/config.mk $(sort $(wildcard flow/hooks/*.tcl)) $(LAYOUT_SDC)
 TECH_DIR ?= $(SEVEN_LAYER_DIR)
+
+# Inputs of each stage
+# flow/config.mk is split at its section headers "Clock trees", "Routing"
+# and "Final", and each part joins the stamp of its own stage, so that a
+# changed setting reruns only its stage and those after it.
+layout_settings = $(shell mkdir -p $(LAYOUT_DIR)/stamps; \
+	awk 'BEGIN {part = "place"} /^\# Clock trees$$/ {part = "cts"} /^\# Routing$$/ {part = "route"} \
+	/^\# Final$$/ {part = "final"} part == "$(1)"' flow/config.mk > $(LAYOUT_DIR)/stamps/$(1).mk; \
+	echo $(LAYOUT_DIR)/stamps/$(1).mk)
+LAYOUT_STAMP = layout_$(subst /,_,$(LAYOUT_DIR))
+CTS_HOOKS = $(sort $(wildcard flow/hooks/clock_*.tcl))
+ROUTE_HOOKS = $(sort $(wildcard flow/hooks/route_*.tcl))
+FINAL_HOOKS = $(sort $(wildcard flow/hooks/final_*.tcl))
+PLACE_HOOKS = $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS),$(sort $(wildcard flow/hooks/*.tcl)))
 
 # The flow takes the netlist and constraints as its own synthesis results.
 # Marking them old with -o stops it from running its own synthesis.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_FLOW = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) \
 	TECH_DIR=$(abspath $(TECH_DIR)) \
@@ -25,7 +39,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
-.PHONY: layout-place layout-ci layout-image check-floorplan
+.PHONY: layout-place layout-final layout-reports layout-ci layout-image check-floorplan
 
 # Link a platform with the seven-layer wire values
 # The flow reads setRC.tcl from the platform folder by a fixed name, so the
@@ -39,7 +53,10 @@ $(LAYOUT_PLATFORM)/setRC.tcl: $(abspath $(TECH_DIR))/setRC.tcl
 	ln -s $(abspath $(TECH_DIR))/setRC.tcl $(LAYOUT_PLATFORM)/setRC.tcl
 
 # Run the flow from the netlist through detailed placement
-$(LAYOUT_RESULTS)/3_place.odb: $(call content_stamp,layout_$(subst /,_,$(LAYOUT_DIR)),$(LAYOUT_INPUTS)) $(LAYOUT_NETLIST) $(LAYOUT_PLATFORM)/setRC.tcl
+# The netlist counts by content. Targets that may synthesize first bring the
+# netlist up to date in a make of its own, so that its stamp is taken after.
+$(LAYOUT_RESULTS)/3_place.odb: $(call content_stamp,$(LAYOUT_STAMP),$(call layout_settings,place) $(PLACE_HOOKS) $(LAYOUT_SDC) $(LAYOUT_NETLIST)) \
+		$(LAYOUT_PLATFORM)/setRC.tcl | $(LAYOUT_NETLIST)
 	@echo "Starting the layout from $(LAYOUT_NETLIST)"
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
 	mkdir -p $(LAYOUT_RESULTS)
@@ -47,7 +64,37 @@ $(LAYOUT_RESULTS)/3_place.odb: $(call content_stamp,layout_$(subst /,_,$(LAYOUT_
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) place
 
-layout-place: $(LAYOUT_RESULTS)/3_place.odb
+layout-place:
+	$(MAKE) --no-print-directory $(LAYOUT_NETLIST)
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/3_place.odb
+
+# Build the clock trees
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content_stamp,$(LAYOUT_STAMP)_cts,$(call layout_settings,cts) $(CTS_HOOKS))
+	@echo "Building the clock trees in $(LAYOUT_DIR)"
+	$(LAYOUT_FLOW) do-cts
+
+# Route globally, then in detail with fill cells
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(call content_stamp,$(LAYOUT_STAMP)_route,$(call layout_settings,route) $(ROUTE_HOOKS))
+	@echo "Routing globally in $(LAYOUT_DIR)"
+	$(LAYOUT_FLOW) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	@echo "Routing in detail in $(LAYOUT_DIR)"
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Write the final database, DEF, netlist and GDS
+$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v &: $(LAYOUT_RESULTS)/5_route.odb \
+		$(call content_stamp,$(LAYOUT_STAMP)_final,$(call layout_settings,final) $(FINAL_HOOKS))
+	@echo "Writing the final layout in $(LAYOUT_DIR)"
+	$(LAYOUT_FLOW) do-finish
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def
+	@echo "Merging the GDS in $(LAYOUT_DIR)"
+	$(LAYOUT_FLOW) do-gds
+
+layout-final:
+	$(MAKE) --no-print-directory $(LAYOUT_NETLIST)
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/6_final.gds
 
 # Fail on constraints that match nothing
 # The timing engine warns and goes on when a pattern in the constraints
@@ -73,6 +120,35 @@ check-floorplan:
 	@echo "Checking the placed design in $(LAYOUT_RESULTS)"
 	CHECK_DB=$(LAYOUT_RESULTS)/3_place.odb CHECK_SDC=$(LAYOUT_RESULTS)/3_place.sdc FLOW_CONFIG=flow/config.mk \
 	LAYOUT_LIBS="$(strip $(LAYOUT_LIBS))" $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+# Report on the final layout
+# Each corner's clock figures come from a session of its own, with the
+# parasitics that the final stage extracted.
+LAYOUT_FAST_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_FF_nldm_*.lib*))) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64, \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+CLOCK_REPORT = REPORT_DB=$(LAYOUT_RESULTS)/6_final.odb REPORT_SDC=$(LAYOUT_SDC) REPORT_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	REPORT_RC=$(abspath $(TECH_DIR))/setRC.tcl taskset -c $(LAYOUT_CPUS) $(OPENROAD_EXE) -exit -no_init scripts/clock_report.tcl
+
+layout-reports: layout-final
+	@echo "Reporting the clock trees of $(LAYOUT_RESULTS)/6_final.odb"
+	set -o pipefail; REPORT_CORNER=slow REPORT_LIBS="$(strip $(LAYOUT_LIBS))" $(CLOCK_REPORT) \
+		| tee $(LAYOUT_REPORTS)/clock_report_slow.log | grep -E "clock report|^Clock|^ *[0-9-]|skew"
+	set -o pipefail; REPORT_CORNER=fast REPORT_LIBS="$(strip $(LAYOUT_FAST_LIBS))" $(CLOCK_REPORT) \
+		| tee $(LAYOUT_REPORTS)/clock_report_fast.log | grep -E "clock report|^Clock|^ *[0-9-]|skew"
+	@echo "Counting the grid's tracks in $(LAYOUT_RESULTS)/6_final.odb"
+	set -o pipefail; GRID_DB=$(LAYOUT_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit -no_init scripts/grid_tracks.tcl \
+		| tee $(LAYOUT_REPORTS)/grid_tracks.log | grep "grid tracks"
+	@echo "Checking the final design in $(LAYOUT_RESULTS)"
+	CHECK_DB=$(LAYOUT_RESULTS)/6_final.odb CHECK_SDC=$(LAYOUT_RESULTS)/6_final.sdc FLOW_CONFIG=flow/config.mk \
+	LAYOUT_LIBS="$(strip $(LAYOUT_LIBS))" $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
+	@echo "Counting SLVT instances in the final netlist"
+	tclsh scripts/slvt_share.tcl $(LAYOUT_RESULTS)/6_final.v
+	@echo "Drawing the final layout"
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(abspath $(TECH_DIR))/asap7_tech_7m.lef \
+	LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/6_final.def LAYOUT_IMAGE=$(abspath $(LAYOUT_DIR))/srlu_final.png \
+	openroad -exit -no_init scripts/layout_image.tcl
 
 # Draw the placed design
 # The router's database format is its own, so the picture is drawn from the DEF.

@@ -54,6 +54,7 @@ set cells {}
 set taps {}
 set cell_area 0.0
 set macro_area 0.0
+set fillers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -63,6 +64,8 @@ foreach inst [$block getInsts] {
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         lappend taps $inst
         set cell_area [expr {$cell_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        incr fillers
     } else {
         lappend cells $inst
         set cell_area [expr {$cell_area + $area}]
@@ -76,7 +79,8 @@ set placed [expr {[llength $cells] > 0 && [[lindex $cells 0] isPlaced]}]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$placed} {
-    puts [format "INFO utilization: %.1f%% placed (cells, taps and macros over the core)" $utilization]
+    puts [format "INFO utilization: %.1f%% placed (cells, taps and macros over the core, %d fill cells left out)" \
+        $utilization $fillers]
 } else {
     check utilization [expr {abs($utilization - 46.0) <= 2.0}] \
         [format "%.1f%% at the floorplan, target 46%% within 2 points" $utilization]
@@ -399,7 +403,7 @@ check routing_grid [expr {$high_shapes == 0}] "$high_shapes supply shapes above 
 # Scan chains
 # Follow each chain from scan_in through the scan inputs to scan_out,
 # through any buffers and inverters that repair put in, clock cells among them. Lockup latches pass
-# the chain on and count for nothing.
+# the chain on and count for nothing. The last flop reaches its port through an AND gate on scan_en.
 proc next_in_chain {net} {
     set found {}
     set nets [list $net]
@@ -434,7 +438,9 @@ proc reaches_port {net port} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]]} {
+            set master_name [[$inst getMaster] getName]
+            set through_gate [expr {[string match AND2* $master_name] && [[$iterm getMTerm] getName] eq "A"}]
+            if {[$iterm isInputSignal] && ([regexp {^(CK)?(BUF|INV)|^HB} $master_name] || $through_gate)} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output

@@ -14,7 +14,9 @@ set resolution 0.25
 if {[info exists ::env(LAYOUT_RESOLUTION)]} {
     set resolution $::env(LAYOUT_RESOLUTION)
 }
-set options [list -display_option {Layers/* false} -display_option {Misc/Instances/Names false}]
+# Leave out fill, tap and end cells, which would cover the routed core
+set options [list -display_option {Layers/* false} -display_option {Misc/Instances/Names false} \
+    -display_option {Instances/Physical/* false}]
 
 # Draw cell density where cells are too small to show
 # Below about three pixels a micron the viewer leaves standard cells out, so a

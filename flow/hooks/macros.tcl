@@ -61,6 +61,11 @@ set back_gap 2.0
 set centre_gap 26.0
 set end_column 16.0
 
+# The two tag macros of a column stand 0.288 um apart, because their supply
+# pins on M4 reach the edges that face each other and would break the M4
+# spacing if the macros touched.
+set tag_gap 0.288
+
 # Snap a position to the site width and the M4 pitch
 # Macro pins sit 0.060 um above a multiple of 0.048 um, so a y on that grid
 # puts every pin on an M4 track.
@@ -101,8 +106,8 @@ foreach pair {0 2} {
 
     put_macro $first_data $x [expr {$band_centre - [height_of $first_data] / 2.0}] MY
     set x [expr {$x + $data_width + $bank_channel}]
-    put_macro $upper_tag $x $band_centre R0
-    put_macro $lower_tag $x [expr {$band_centre - [height_of $lower_tag]}] MY
+    put_macro $upper_tag $x [expr {$band_centre + $tag_gap / 2.0}] R0
+    put_macro $lower_tag $x [expr {$band_centre - $tag_gap / 2.0 - [height_of $lower_tag]}] MY
     set x [expr {$x + $tag_width + $bank_channel}]
     put_macro $second_data $x [expr {$band_centre - [height_of $second_data] / 2.0}] R0
     set x [expr {$x + $data_width + $centre_gap}]

@@ -31,8 +31,16 @@ add_pdn_connect -grid rails -layers {M2 M7} -max_columns 4 -cut_pitch {0.078 0.0
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M6 -width 0.288 -spacing 2.142 -pitch 4.86 -offset 1.08
 
-# Space the V6 cuts to 0.078 um, or they break the deck's V6 spacing
-add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Join the mesh to M7 with one row of four cuts
+# Every crossing of an M6 strap with an M7 strap of its net also holds the
+# stack of the rail under the strap. A full V6 array there breaks the cut
+# spacing against the stack's cuts (84,190 router markers on the first
+# routed run), and with no M6 to M7 vias at all the grid generator drops
+# every M6 strap that crosses no macro, which raised the estimated drop from
+# 4.1% to 10.7%. One row of four cuts at the stack's 0.078 um pitch puts the
+# mesh's cuts exactly on the stack's. The few that miss, where a rail ends
+# inside an M7 strap, are removed after the grid is built (grid_vias.tcl).
+add_pdn_connect -grid mesh -layers {M6 M7} -max_rows 1 -max_columns 4 -cut_pitch {0.078 0.078}
 
 # Macro grid
 # M5 straps over each macro join its M4 supply pins to the M6 straps.
