@@ -203,30 +203,42 @@ Mutants
 
 The first mutant run on the RTL of commit 560697a (``signoff run --only
 mutants``, 18 minutes on 6 cores) caught 26 of 30 mutants over all modules
-(86.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). Six survive, and
-each still needs a better test:
+(86.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), with six
+survivors (4, 5, 9, 23, 98 and 103).
+
+A second run on the RTL of the second review (as committed in 40e10da, before
+its last change to the skid gate's enable) with the bench of that time
+(``signoff run --only mutants -j 2``, 18 minutes on 2 cores,
+build/bench/signoff_mutants) caught 28 of 30 (93.3%) and 19 of 20 (95%). The
+draw moved with the RTL. Of the old survivors, 5 is now caught by the
+eviction-order case of the review run, 23 by the invalidate of filled entries
+that waiters hold, and 9 by the idle writeback rule (the writeback outputs hold
+their values while ``wb_valid`` is low), and 98 is now another mutant, which is
+caught. Three survive:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Place
-     - Why the bench misses it
+     - Why the bench missed it
    * - 4
-     - ``replay_queue.v`` line 142, bit 56 of the same-warp older mask stuck at 0
-     - No run parks an older load of one warp in entry 56 while a younger one waits.
-   * - 5, 98
-     - ``residency_bank.v`` line 119, the way a fill takes in bank 2 when the word is already in way 1
-     - The replacement choice shows only in later misses, which no run counts.
-   * - 9
-     - ``return_merge.v`` line 189, the writeback skid's valid stuck at 1 in the load enable
-     - The writeback register then loads whenever it is empty, which changes ``wb_data`` only while ``wb_valid`` is low. The interface leaves the data of an idle port unspecified, so a test needs that rule first.
-   * - 23
-     - ``miss_table.v``, bit 2 of the entry written in the state array inverted
-     - Not yet understood; the runs keep more than four entries busy, so the swap of entries 0 to 3 with 4 to 7 should show.
+     - ``replay_queue.v``, bit 56 of entry 24's same-warp older mask stuck at 0
+     - It changes no outcome, only extra replay passes. A case added to the
+       tables run after this mutant run measures hit throughput while one
+       warp's loads wait on order (older load on ticket 56, next on 24): 1.000
+       hits a cycle on the RTL, 0.902 with a hand-made copy of the mutant. It
+       is not yet confirmed by a sign-off mutant run.
+   * - 29
+     - ``replay_queue.v``, entry 49's table-full bit stuck at 0
+     - The same: a case in the tables run gives 0.899 hits a cycle with a
+       hand-made copy of the mutant, not yet confirmed by sign-off.
    * - 103
-     - ``miss_table.v`` line 311, the PENDING test before marking an entry stale stuck at 1
-     - Likely changes nothing reachable: ``outstanding`` is set only by a request from a PENDING entry and cleared by its fill or by a reset, so the test is implied. The sign-off proof did not decide it; no test is written for it yet.
+     - ``miss_table.v``, the PENDING test before an entry is marked stale,
+       stuck at 1
+     - Likely unreachable: ``outstanding`` is set only by a request from a
+       PENDING entry, and an invalidate never matches a FREE entry. The
+       sign-off proof did not decide it, and no test is written for it.
 
 Clean-checkout CI
 -----------------
@@ -245,3 +257,158 @@ The function check started before the locked limits were laid beside the
 clone, so its lock item printed N/A; the early check's lock item, run later in
 the same clone, passed. The placement in the clone gave the same -23.2 ps as
 place-7.
+
+Scan chains
+-----------
+
+The chains of place-7 met the length target but broke a rule of the plan.
+``scripts/scan_chains.tcl``, which traces every chain back from ``scan_out[k]``
+through buffers, inverters and lockup latches in the placed database, failed it
+on 26 counts::
+
+    FAIL chain 1: synchronizer stage u_mmu_link.u_inbound_fifo.u_read_pointer_sync.first_stage\[1\]$_DFF_P_ hands over to u_mmu_link.u_inbound_fifo.g_entry\[2\].value\[59\]$_DFF_P_
+    FAIL scan_en net net25981 drives 64 loads
+    scan chains: scan_en tree of 9404 buffers in 22 levels reaches 41584 scan enable pins
+    scan chains: FAIL (26 problems)
+
+A synchronizer's first stage drove the scan input of another register in 25
+places, which the crossing check rejects. The ``scan_en`` tree had been built by
+timing-driven global placement, which treats the enable as one more timed
+input: 2,400 to 12,000 small buffers in up to 25 levels, depending on the run.
+
+The stitch hook now keeps each first stage directly ahead of its second stage,
+and shares the classes out as the wrapper chain method asks: internal registers
+first, then input-port registers to even out the scan-in lengths, then
+output-port registers to even out the scan-out lengths. Within each class the
+``mmu_clk`` registers are kept together, and the two clock domains are ordered
+so that every chain begins and ends on a ``core_clk`` register with the fewest
+lockup latches. Each part of a chain is ordered in a serpentine over strips
+of eight rows (2.16 um) instead of 10 um, which cut the flop-to-flop wire of
+all chains from 148 mm to 91 mm. The hook also removes the placement's
+``scan_en`` tree and builds one with at most 32 loads a net, each buffer at the
+centre of its loads. No lockup latch is placed between gated and free branches
+of one clock. The chains change branch about 14,000 times, and those shift
+paths are timed by sign-off and repaired for hold by the flow.
+
+The placements below ran from the same netlist (``build/synth/srlu.v`` of
+commit 560697a) and the same flow files, with ``make layout-place
+LAYOUT_THREADS=4`` on four cores. place-s1 had the old stitch hook, place-s2 and
+place-s3 the new ``scan_en`` tree with the domains ordered but not kept
+together, place-s4 the domains kept together, and place-s5 the hook as it
+stands, with the shorter strips. Cells are counted after the resize step, and
+wire is the chain report's flop-to-flop distance summed over all chains. A
+second run of place-s4 and of place-s5 gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lockups
+     - ``scan_en`` buffers
+     - Chain wire (mm)
+     - Total HPWL (mm)
+     - Cells after resize
+     - WNS (ps)
+     - TNS (ps)
+     - Time
+   * - place-s1
+     - 11
+     - 6,963
+     - -
+     - -
+     - 178,543
+     - -36.2
+     - -1,129.6
+     - 5 min 20 s
+   * - place-s2
+     - 26
+     - 1,432
+     - -
+     - -
+     - 172,361
+     - +36.8
+     - 0
+     - 3 min 44 s
+   * - place-s3
+     - 26
+     - 1,410
+     - -
+     - -
+     - 172,775
+     - +23.0
+     - 0
+     - 4 min 36 s
+   * - place-s4
+     - 8
+     - 1,413
+     - 148
+     - 2,002
+     - 172,786
+     - +38.3
+     - 0
+     - 4 min 13 s
+   * - place-s5
+     - 8
+     - 1,415
+     - 91
+     - 1,951
+     - 172,791
+     - +13.2
+     - 0
+     - 4 min 15 s
+
+On place-s5 (``make scan-chains scan-shift
+NETLIST=build/scan/layout/results/asap7/srlu/base/3_place.v``) the chains hold
+2,592 to 2,593 flops (0.04% apart), every flop is in a chain, each chain starts
+with 352 or 353 input-port registers and ends with 175 or 176 output-port
+registers, and the shift simulation of the placed netlist flushed all 16 chains
+in 6 s, each with the length and polarity that the database gives. The
+simulation also found a fault in the first version of the chain report, which
+took a clock inverter (``CKINVDC``) that repair had put on chain 10 for a
+buffer and so predicted the wrong polarity.
+
+The checks were seen to fail on copies of place-s4. With the scan input of the
+1,001st flop of chain 5 disconnected (``build/scan/bad/cut.odb`` and ``cut.v``)::
+
+    FAIL chain 5 broken after 1593 flops: net (none) has no driver
+    FAIL 1000 flip-flops in no chain
+    scan shift:     5     2593        -1                      1        -1
+    SCAN SHIFT FAIL: 1 of 16 chains
+
+With 200 flops of chain 3 bypassed (``build/scan/bad/bypass.odb``)::
+
+    scan chains: 2393 to 2593 flops, 8.36% apart (limit 5.0%)
+    FAIL chain lengths differ by 8.36%
+    FAIL 200 flip-flops in no chain
+
+With the clock pin of a lockup latch moved from the ``mmu_clk`` tree to a
+``core_clk`` net (``build/scan/bad/latch_clock.odb``)::
+
+    FAIL chain 1 broken after 176 flops: lockup latch scan_lockup_1_2417 after u_mmu_link.u_inbound_fifo.g_entry\[3\].value\[5\]$_DFF_P_ is not clocked from mmu_clk
+
+The hook as it stands was also taken to a routed layout in build/scan/layout
+(``make layout-final LAYOUT_DIR=build/scan/layout LAYOUT_THREADS=4``, 16 min on
+four cores, with the layout flow files of 05:17). On its ``6_final`` both checks
+pass: 2,592 to 2,593 flops, 8 lockups, every flop in a chain, and all 16 chains
+flushed in 17 s. The clock tree step had cloned clock gates onto the ``scan_en``
+nets, so that one net drives 42 gate enables, and the chain report therefore
+allows 64 loads on a ``scan_en`` net, twice the stitch hook's own fanout. In
+the shift mode at the fast corner (fast libraries, the flow's SPEF and
+``constraints/srlu_shift.sdc``, run in the router outside sign-off), the worst
+hold slack at the 41,486 scan inputs was +6.5 ps on ``core_clk`` and +9.6 ps on
+``mmu_clk``, so the hand-overs between clock gate branches needed no lockup
+latch. The routed netlist of build/layout2 of 04:49, made with the hook of
+place-s3, passed both checks as well.
+
+The flow's own final report for that layout gave a slow-corner setup WNS of
+-90.5 ps (TNS -4,049 ps) and a fast-corner hold WNS of -0.2 ps in the
+functional mode. Sign-off was not run on it, in either mode.
+
+After these runs each chain's end was changed from a buffer to an AND gate
+with ``scan_en`` (``scan_out_gate_k``), so that ``scan_out`` is low outside
+shift, as in the RTL, and known after reset: the four-state check had found all
+16 ``scan_out`` bits unknown on the routed netlist, because each chain ends on
+an output-port register that has no reset. On a placement with that hook
+(build/integ/layout, netlist of 560697a, four threads) the chain report passes
+and the shift simulation flushes all 16 chains with the lengths and polarities
+above.
