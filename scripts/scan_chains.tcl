@@ -366,9 +366,27 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set step [list flop $inst 0 {}]
         }
         buffer - inverter {
-            set step [trace_back [input_pin $inst]]
-            if {$kinds([$inst getName]) eq "inverter"} {
-                incr inversions
+            # Walk back through the port's buffers to the gate or the last flop
+            while {$kinds([$inst getName]) eq "buffer" || $kinds([$inst getName]) eq "inverter"} {
+                if {$kinds([$inst getName]) eq "inverter"} {
+                    incr inversions
+                }
+                set driver [driver_of [[input_pin $inst] getNet]]
+                if {[lindex $driver 0] ne "pin"} {
+                    break
+                }
+                set inst [lindex $driver 1]
+            }
+            switch $kinds([$inst getName]) {
+                flop {
+                    set step [list flop $inst 0 {}]
+                }
+                logic {
+                    set step [scan_out_gate $inst $k]
+                }
+                default {
+                    set step [list broken "scan_out\[$k\] driven through [$inst getName]"]
+                }
             }
         }
         logic {

@@ -395,12 +395,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set scan_out [$block findBTerm "scan_out\[$k\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
+    # Sign-off wants a buffer between each port and its logic, so the gate
+    # drives the port through one.
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$k"]
-    set port_net [odb::dbNet_create $block "scan_out_$k"]
+    set gated_net [odb::dbNet_create $block "scan_out_${k}_gated"]
     [$gate findITerm A] connect $previous_net
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gated_net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$k"]
+    set port_net [odb::dbNet_create $block "scan_out_$k"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $port_net
     $scan_out connect $port_net
     place_at_port $gate $scan_out
+    place_at_port $buffer $scan_out
     lappend scan_out_gates $gate
     if {$old_net ne "NULL"} {
         remove_dead_drivers $old_net
