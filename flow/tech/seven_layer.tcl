@@ -8,9 +8,15 @@ lassign $argv platform out_dir
 file mkdir $out_dir
 
 # Layers of the cost-reduced stack
-# V9 and Pad stay as in the kit, so the bump via now lands on M7. Only definitions that name a dropped layer go.
+# Only definitions that name a dropped layer go.
 set dropped {M8 M9 V7 V8}
 set dropped_pattern {(?:^|[^A-Za-z0-9])(?:M8|M9|V7|V8)(?![A-Za-z0-9])}
+
+# Layers that leave the technology LEF
+# V9 and Pad go too, because with M9 gone V9 has no via, and the router's
+# design rule check stops on a cut layer without one (DRT-0233).
+set lef_dropped [concat $dropped V9 Pad]
+set lef_dropped_pattern {(?:^|[^A-Za-z0-9])(?:M8|M9|V7|V8|V9|Pad)(?![A-Za-z0-9])}
 
 proc read_text {path} {
     set channel [open $path r]
@@ -55,7 +61,7 @@ foreach line [split [read_text $lef_in] "\n"] {
         if {[regexp {^\s*(LAYER|VIA|VIARULE)\s+(\S+)[^;]*$} $line -> kind name]} {
             set block_name $name
             set block [list $line]
-            set drop_block [expr {$kind eq "LAYER" && $name in $dropped}]
+            set drop_block [expr {$kind eq "LAYER" && $name in $lef_dropped}]
             if {$drop_block} {
                 lappend found $name
             }
@@ -67,7 +73,7 @@ foreach line [split [read_text $lef_in] "\n"] {
     lappend block $line
 
     # Drop vias and via rules that use a dropped layer
-    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer in $dropped} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer in $lef_dropped} {
         set drop_block 1
     }
 
@@ -83,9 +89,9 @@ foreach line [split [read_text $lef_in] "\n"] {
 if {$block_name ne ""} {
     error "technology LEF: block $block_name has no END"
 }
-require_found "technology LEF" $dropped $found
+require_found "technology LEF" $lef_dropped $found
 set lef_text [join $kept "\n"]
-require_gone "technology LEF" $lef_text $dropped_pattern
+require_gone "technology LEF" $lef_text $lef_dropped_pattern
 write_text [file join $out_dir asap7_tech_7m.lef] $lef_text
 
 # Routing tracks
