@@ -79,7 +79,11 @@ export POST_CTS_TCL = $(HOOKS)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
-export HOLD_SLACK_MARGIN = 10
+
+# Keep 15 ps of hold slack in the repairs
+# Detailed routing took 9.5 to 11 ps of hold slack from the fast-corner
+# input paths behind l1ret_data, which a margin of 10 ps left failing.
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl

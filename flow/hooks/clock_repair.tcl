@@ -142,9 +142,16 @@ report_slack "before repair"
 # delay cell takes the place of several buffers.
 unset_dont_use [get_lib_cells */HB*]
 
+# Keep hold cells off the scan_out gates' outputs
+# The chain report follows scan_out back through the AND gate at each port,
+# so a hold buffer between that gate and its port breaks the trace. Hold
+# repair pads the path ahead of the gate instead.
+set_dont_touch [get_nets -quiet scan_out_*]
+puts "clock repair: [llength [get_nets -quiet scan_out_*]] scan_out gate nets kept free of repair"
+
 # Repair setup and hold with propagated clocks
-# The split clock gates left some enables with a hundred loads or more
-# across the block, so those nets are buffered before timing repair.
+# The trunks of the enable trees cross much of the block, so long nets are
+# buffered for slew and load before timing repair.
 repair_design_helper
 repair_timing_helper
 detailed_placement

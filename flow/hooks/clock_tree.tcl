@@ -123,3 +123,67 @@ foreach gate [$block getInsts] {
 }
 global_connect
 puts "clock tree: $split_gates clock gates split into $gate_copies more copies of at most $gate_limit loads"
+
+# Feed the split gates' enables through placed trees
+# A gate's enable now reaches every copy of the gate, up to several hundred
+# across the block. Slew repair strings such a net along one chain of
+# buffers (eight in a row, 330 ps, on the L1 request gate), so each enable
+# with more than eight gate loads gets a tree instead. The gates are split by
+# place into groups of at most eight, a buffer at the centre of each group
+# drives it, and the buffers are grouped again until the net itself drives
+# eight or fewer.
+set enable_fanout 8
+set db [ord::get_db]
+set leaf_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set enable_nets {}
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        set enable_net [[$gate findITerm ENA] getNet]
+        if {$enable_net ne "NULL" && [lsearch -exact $enable_nets $enable_net] < 0} {
+            lappend enable_nets $enable_net
+        }
+    }
+}
+set trees 0
+set enable_buffers 0
+foreach enable_net $enable_nets {
+    set loads {}
+    foreach iterm [$enable_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+            lassign [$inst getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= $enable_fanout} {
+        continue
+    }
+    set master $leaf_buffer
+    while {[llength $loads] > $enable_fanout} {
+        set drivers {}
+        foreach group [split_loads $loads $enable_fanout] {
+            set xs [lmap load $group {lindex $load 1}]
+            set ys [lmap load $group {lindex $load 2}]
+            set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+            set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            set buffer [odb::dbInst_create $block $master "enable_buffer_$enable_buffers"]
+            set buffer_net [odb::dbNet_create $block "enable_net_$enable_buffers"]
+            [$buffer findITerm A] connect $enable_net
+            [$buffer findITerm Y] connect $buffer_net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $buffer_net
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend drivers [list [$buffer findITerm A] $x $y]
+            incr enable_buffers
+        }
+        set loads $drivers
+        set master $trunk_buffer
+    }
+    incr trees
+}
+puts "clock tree: $trees gate enables fed through trees of $enable_buffers buffers"
