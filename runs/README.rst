@@ -120,8 +120,73 @@ measured before routing, so those columns stay empty until the first routed run.
      -
      -
      -
+   * - route-1
+     - 560697a
+     - routed, first GDS (build/layout2/run1)
+     -
+     -
+     -
+     -
+     - 84,190
+     -
+     -
+   * - route-2
+     - 560697a
+     - routed, M6 mesh vias removed (build/layout2)
+     - -45.8
+     - -1,830
+     - +4.2
+     -
+     - 0
+     - 202,339
+     -
+   * - route-3
+     - 40e10da
+     - routed, M6 mesh joined on the stack's cuts (build/layout2/final)
+     - -40.4
+     - -1,508
+     - +5.9
+     - 224
+     - 0
+     - 199,331
+     -
+   * - synth-4
+     - 2a143c3
+     - synthesis (estimate), RTL freeze
+     - -2
+     -
+     -
+     -
+     -
+     - 138,504
+     - 39,125
+   * - release-1
+     - 2a143c3
+     - routed from a clean checkout of 0380267 by ``make signoff``
+     - -133.1
+     - -23,494
+     - +0.5
+     -
+     - 0
+     - 197,717
+     -
+   * - timing-1
+     - 2a143c3
+     - routed from release-1's placement with the enable trees of 404775d (private clone, 4 threads)
+     - -74.5
+     - -5,273
+     - +1.5
+     -
+     - 0
+     - 213,124
+     -
 
-Records: `Trial placement`_ and `Park register`_ below.
+Routed rows give the flow's own timing after extraction at the slow corner,
+and hold at the worse of the slow and fast corners; overflow is global
+routing's, and DRC is the router's marker count after detailed routing. Cells
+of routed rows are the instances of the final netlist (``6_final.v``).
+
+Records: `Trial placement`_, `Park register`_, `First routed layouts`_ and `Clock gate enables and the stalled repair`_ below.
 
 Trial placement
 ---------------
@@ -412,3 +477,221 @@ an output-port register that has no reset. On a placement with that hook
 (build/integ/layout, netlist of 560697a, four threads) the chain report passes
 and the shift simulation flushes all 16 chains with the lengths and polarities
 above.
+
+First routed layouts
+--------------------
+
+The flow was taken past placement on the netlist of 560697a. The first routed
+layout (route-1, build/layout2/run1) had 84,190 router markers, all at the V6
+cuts of the grid: the M6 mesh had its own array of V6 cuts beside the cuts of
+the rail stacks, and the two broke the cut spacing. With no mesh cuts at all
+(route-2) the router was clean, but the grid generator had dropped every M6
+strap that crosses no macro, which left 17 of 33 straps a rail, and the
+router's own static drop estimate (vectorless, slow corner, the sign-off feed
+points) read 10.7% on VDD. The mesh now has one row of four V6 cuts at each
+crossing, placed exactly on the stack's cuts, and the 70 that clash where a
+rail ends at a macro halo are removed after the grid is built (route-3). The
+stacked tag macros were moved 0.288 um apart, because their M4 supply pins
+touched.
+
+On route-3 (build/layout2/final, 12 minutes on 8 threads from the netlist) the
+router and antenna checks are clean, and the grid takes 22.1% of the M6 tracks
+and 24.4% of the M7 tracks (``scripts/grid_tracks.tcl`` on the routed
+database). The clock report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion min / mean / max (ps)
+     - Port registers about the mean (ps)
+   * - core_clk, slow
+     - 308.5 / 327.4 / 351.5
+     - -14.3 to +13.6
+   * - core_clk, fast
+     - 197.9 / 211.6 / 225.8
+     - -13.5 to +8.8
+   * - mmu_clk, slow
+     - 324.6 / 335.1 / 349.3
+     - -4.1 to +14.3
+
+All setup misses of route-2 and route-3 are clock gate enables in the L1
+request port. The enables carry ``l1req_ready``, which arrives 420 ps into
+the cycle, and the gates' clock pins arrive about 100 ps before the
+registers' mean, because the branch below each gate needs that much. The skid
+gate's enable was freed from ``l1req_ready`` in the RTL (40e10da) and left the
+worst list; the output register's gate still misses by 40.4 ps on route-3.
+Taking ``l1req_ready`` out of that enable needs another RTL change (a hold
+path in the data mux instead), which is open.
+
+The router's estimate of static drop on route-3 reads 4.32% on VDD and 3.58%
+on VSS. That estimate is not the sign-off figure, which uses the workload's
+activity at its own corner.
+
+A clean checkout of 0380267 built by ``make signoff`` (release-1, RTL of
+2a143c3) reached the same router and grid figures but a slow-corner setup WNS
+of -133.1 ps (TNS -23,494 ps). Its worst path runs from the bank crossbar's
+C5 address register through a chain of weak repair inverters (INVx1 driving
+14 fF with a 160 ps slew) into lane select's tile bits:
+
+.. code-block:: text
+
+   Startpoint: u_bank_crossbar.c5_addr[1218]$_DFF_P_
+   Endpoint: u_lane_select.c6_tile[25]$_DFF_P_
+        1   14.4  160.9   96.1  593.0 ^ rebuffer10364/Y (INVx1_ASAP7_75t_SL)
+        6   17.0  128.4   93.1  738.8 ^ rebuffer10360/Y (INVx2_ASAP7_75t_L)
+                            -133.1   slack (VIOLATED)
+
+The netlist of release-1 differs from route-3's only by the replay queue's
+fix of 2a143c3, so the repair after the clock tree is not yet robust against
+small changes of the netlist.
+
+Clock gate enables and the stalled repair
+-----------------------------------------
+
+The release layout (``make signoff`` from a clean checkout of 0380267,
+build/layout) routed with a slow-corner setup WNS of -133.1 ps and TNS of
+-23,493.5 ps, where the layout of the netlist one commit earlier
+(build/layout2/final) had reached -40.4 ps. The flow files of both runs are
+the same, and the release netlist placed to +31.8 ps. The same netlist and
+flow files rerun on four threads (``make layout-final
+LAYOUT_NETLIST=build/synth/srlu_release.v LAYOUT_THREADS=4``, stopped after
+global routing) gave databases identical to the release at every stage (the
+flow's odb checksums 5c53cfa9 after global placement, 2a38191f after
+placement, aa5680a9 after the clock tree and 57d20857 after global routing),
+so the miss is the flow's own result on this netlist and not a draw of the
+thread count.
+
+The miss comes from the repair after the clock tree. With propagated clocks
+the enables of the L1 request register's clock gates, which ``l1req_ready``
+drives, start at -295 ps. Slew repair had strung that enable along the south
+band on a chain of eight buffers::
+
+    420.0  803.4 v input external delay
+     1    8.0   29.5   10.5  813.9 v l1req_ready (in)
+     ...
+     1   11.5   19.1   23.1 1030.0 v load_slew38958/Y (BUFx6f_ASAP7_75t_SL)
+     ...
+    23   32.4   32.8   56.4 1346.9 v load_slew38975/Y (BUFx12f_ASAP7_75t_SL)
+                            -209.9   slack (VIOLATED)
+
+The repair goes by its worst end. With that end beyond a tenth of the period
+it takes the target to be out of reach and takes fewer steps::
+
+    [INFO RSZ-9960] The target was taken to be out of reach: at the pace of
+    the first steps over 10 % of the period would stay missed.
+
+Every buffering step after the tree and after global routing was taken back
+(rows ``2bx`` and ``4bx``), because buffering elsewhere did not move that
+end. The sizing step that stayed changed 14,484 cells (3,687 up, 3,436 down
+and 7,361 to another threshold voltage). After global routing only 21 cells
+were changed, and 899 ends missed. The lane select paths of the eastern lanes
+were left with the weak repeaters of the placed repair. The worst routed
+path runs from ``u_bank_crossbar.c5_addr[1218]`` (x = 422 um) along an
+INVx1 that drives 14 fF with a 160 ps slew to the tile select at x = 186 um
+and back to ``u_lane_select.c6_tile[25]`` at x = 285 um. The coalescer,
+replay queue and bank compare ends missed by 110 to 117 ps in the same way.
+In build/layout2/final the repair after the tree accepted its first
+buffering step (row ``2b``, -297 to -171 ps), because that run's worst end
+there, an enable of the writeback skid's clock gate, could still be
+buffered.
+
+The clock tree hook now feeds the enable of every split clock gate with more
+than eight gate loads through a tree of its own: the gates are grouped by
+place, eight at most, a buffer at each group's centre drives it, and the
+buffers are grouped again in the same way. Nineteen enables get trees of 354
+buffers in all. The repair then keeps its buffering after global routing.
+Two smaller changes came with it. In the first routed run with the trees,
+hold repair put a buffer between ``scan_out_gate_15`` and its port, and the
+chain report failed::
+
+    FAIL chain 15 broken after 0 flops: driven by AND2x2_ASAP7_75t_L scan_out_gate_15
+
+The hook that repairs the tree now marks the nets from the scan_out gates to
+their ports as not to be touched, so that hold repair pads those paths ahead
+of the gate. That run also missed hold at the fast corner by 0.9 ps at
+``u_return_merge.skid_entry[314]``, behind ``l1ret_data``. Detailed routing
+took about 11 ps there of the 10 ps hold margin that the repairs keep, and
+the release lost 9.5 ps at the same place, so the margin is now 15 ps.
+
+The runs below start from the release placement (a private clone, build/timing/repro), so
+the placed figures are the release's. The stage slacks are those of the
+flow's logs: functional mode after placement, after the tree and after
+routing, all modes for the repair after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release
+     - Enable trees
+     - Trees, scan_out nets kept, hold margin 15 ps
+   * - Placed setup WNS / TNS (ps)
+     - +31.8 / 0
+     - +31.8 / 0
+     - +31.8 / 0
+   * - Clock tree setup WNS (ps)
+     - -209.9
+     - -170.2
+     - -170.2
+   * - Clock tree hold, slow / fast (ps)
+     - +13.6 / +10.0
+     - +14.8 / +6.8
+     - +19.4 / +6.8
+   * - Global route repair, WNS / TNS (ps), ends missed
+     - -203.7 / -53,344 / 899
+     - -106.9 / -10,794 / 270
+     - -130.3 / -16,255 / 327
+   * - Routed setup WNS / TNS (ps)
+     - -133.1 / -23,493.5
+     - -80.1 / -5,343.5
+     - -74.5 / -5,272.8
+   * - Routed hold, slow / fast (ps)
+     - +0.6 / +0.5
+     - +10.4 / -0.9
+     - +16.7 / +1.5
+   * - Instances
+     - 197,717
+     - 200,477
+     - 213,124
+   * - Utilization after the tree / after global routing
+     - 51.1% / 51.6%
+     - 51.1% / 52.0%
+     - 51.9% / 52.8%
+   * - SLVT share
+     - 5.00%
+     - 9.40%
+     - 8.57%
+   * - Router markers / antenna violations
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+In the last run the worst routed ends are four coalescer ``c2_word``
+registers (-74.5 ps), 25 clock gate enables of
+``u_l1_request_port.u_out_gate`` (-71.3 ps at worst) and one bank compare.
+The enables need the registered ready in the RTL. The other ends still miss
+by up to 74.5 ps (``c2_word``), 43 ps (bank compare), 40.5 ps
+(``c6_tile``) and 37 ps (replay queue ``stage_wait``), so the target of
+about -40 ps is not reached. The clock report (port registers -27.3 to
++27.6 ps about the mean at the slow corner), grid tracks (M6 22.1%, M7
+24.4%), floorplan check (30 of 30), SLVT share, chain report (2,608 to 2,610
+flops, every flop in a chain) and shift simulation (16 chains flushed) pass
+on the routed design. The run has about 12,600 more instances than the one
+with a margin of 10 ps. The whole flow from the netlist with these files
+(``make layout-final LAYOUT_DIR=build/timing/trees
+LAYOUT_NETLIST=build/synth/srlu_release.v LAYOUT_THREADS=4``) gave the same
+figures in 17 min 12 s on four threads: global placement 1 min 42 s,
+placement and its repair 2 min 1 s, the trees and their repair 3 min 26 s,
+global routing 3 min 9 s and detailed routing 3 min 29 s.
+
+Three other changes were tried from the same placement and not kept. Fencing
+each lane group's copy of the channel words into a box at the centre of its
+lanes put the tile select beside its lanes (no ``c6_tile`` end missed after
+the tree), but the 256 channel words then cross the south band, global
+routing saw 2,664 gcell edges over capacity against 603, and its repair ended
+at -142.6 ps (-189.6 ps together with the enable trees). A setting of the
+router that lets the repair go on with the ends within reach lowered the TNS
+after the tree from -34,004 to -23,232 ps but still took the buffering steps
+back. Clock gate copies of eight loads instead of 16 ended the tree at
+-185.9 ps.
