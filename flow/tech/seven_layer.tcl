@@ -13,8 +13,9 @@ set dropped {M8 M9 V7 V8}
 set dropped_pattern {(?:^|[^A-Za-z0-9])(?:M8|M9|V7|V8)(?![A-Za-z0-9])}
 
 # Layers that leave the technology LEF
-# V9 and Pad go too, because with M9 gone V9 has no via, and the router's
-# design rule check stops on a cut layer without one (DRT-0233).
+# V9 and Pad go too, with Pad's tracks, because with M9 gone V9 has no via,
+# and the router's design rule check stops on a cut layer without one
+# (DRT-0233).
 set lef_dropped [concat $dropped V9 Pad]
 set lef_dropped_pattern {(?:^|[^A-Za-z0-9])(?:M8|M9|V7|V8|V9|Pad)(?![A-Za-z0-9])}
 
@@ -100,15 +101,15 @@ puts "Reading $tracks_in"
 set kept {}
 set found {}
 foreach line [split [read_text $tracks_in] "\n"] {
-    if {[regexp {^\s*make_tracks\s+(\S+)} $line -> layer] && $layer in $dropped} {
+    if {[regexp {^\s*make_tracks\s+(\S+)} $line -> layer] && $layer in $lef_dropped} {
         lappend found $layer
         continue
     }
     lappend kept $line
 }
-require_found "routing tracks" {M8 M9} $found
+require_found "routing tracks" {M8 M9 Pad} $found
 set tracks_text [join $kept "\n"]
-require_gone "routing tracks" $tracks_text $dropped_pattern
+require_gone "routing tracks" $tracks_text $lef_dropped_pattern
 write_text [file join $out_dir make_tracks.tcl] $tracks_text
 
 # Layer and via RC
