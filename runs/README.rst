@@ -695,3 +695,106 @@ router that lets the repair go on with the ends within reach lowered the TNS
 after the tree from -34,004 to -23,232 ps but still took the buffering steps
 back. Clock gate copies of eight loads instead of 16 ended the tree at
 -185.9 ps.
+
+Whole sign-off, release-1
+-------------------------
+
+A clean checkout of 0380267 (RTL frozen at 2a143c3) was built by ``make
+signoff SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` in a folder of its own, from
+synthesis to GDS (about 15 minutes on 8 threads), then through the project's
+scripts and the whole ``signoff run signoff/srlu.toml``, which started at
+07:04. The project's scripts all passed: layout reports (clock report, grid
+tracks M6 22.1% and M7 24.4%, floorplan check 30 of 30 on the final
+database, SLVT 5.00%), chain report (16 chains of 2,608 to 2,610 flops,
+0.08% apart), shift simulation (all 16 chains flushed), and the four-state
+checks on the RTL and the synthesized netlist. The same four-state check on
+the routed netlist (build/integ/xcheck_routed) also passed on three seeds.
+
+The sign-off lines as printed are in ``runs/release-1_signoff.txt``. Those
+that failed, and their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack, setup func SS
+     - -121.1 ps, 337 of 89,081 endpoints, TNS -16.98 ns
+     - ``l1req_ready`` into the copies of the L1 output register's clock
+       gate enable, whose clock pins come about 100 ps before the registers'
+       mean; behind it the repair stalled (see the record above), which left
+       the crossbar to lane select paths on weak inverters. Setup passes at
+       TT (+16.4 ps) and FF (+90.2 ps), and in the shift mode at every corner
+       (+4.4 ns at SS, from a lockup latch into a fault queue synchronizer).
+   * - slack, hold in both modes
+     - -8.3 ps (SS), -3.4 ps (TT), -6.1 ps (FF), 2 to 8 endpoints
+     - ``req_addr`` inputs into request_port's skid registers, whose clock
+       comes through a clock gate copy about 55 ps after the port's
+       reference register, against about 60 ps of input path.
+   * - electrical, port_buffers
+     - 17 ports
+     - The 16 ``scan_out`` ports were driven by their ``scan_en`` gates
+       directly (a buffer is added since, 8389973), and ``req_valid``'s input
+       buffer had been merged into an AND2 by the router's restructuring.
+   * - routing, rules
+     - error
+     - The router's rule check stopped on V9, a cut layer left without vias
+       in the seven-layer technology LEF (DRT-0233). V9 and Pad are dropped
+       since (311afb5). Opens, shorts and the rest of the routing items
+       passed.
+   * - ir
+     - VDD 3.34%, VSS 3.04% (limit 3%)
+     - Worst at the status table in the centre gap, the spot that the plan's
+       grid estimate also named.
+
+Passed: design, size, structure, bench (16 of 16), crossings, coverage
+(99.56% of lines, 99.65% of branches), grid, rtl and equiv (final netlist
+proved against the synthesized netlist and the RTL with ``scan_en`` at 0),
+placement, macros, power, parasitics, corners, LVS and gatesim (24 of 24:
+every bench run on the synthesized and the final netlist from three random
+starts and from all ones). Not applicable: frozen, rebuilt, antenna (the kit
+has no antenna rules) and lock (the clean checkout had no ``../shared/lock``
+beside it; the lock check passes in the working repository, build/integ/func2).
+The power check's per-instance figures sum to about 142 mW.
+
+Own scripts seen to fail
+------------------------
+
+Each script that the project wrote for a target that sign-off does not
+measure was run once on a bad input and failed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Result
+   * - ``scripts/clock_report.tcl``
+     - a missing database; constraints with no clock; a clock that reaches
+       no register
+     - exit 1 in each case
+   * - ``scripts/grid_tracks.tcl``
+     - a missing database; a floorplan database without the grid
+     - exit 1 in each case
+   * - ``scripts/check_floorplan.tcl``, ``scripts/slvt_share.tcl``
+     - a bad floorplan and a netlist over the SLVT limit (the records of the
+       trial netlist above)
+     - FAIL lines, exit 1
+   * - ``scripts/scan_chains.tcl`` and the shift simulation
+     - a cut chain, 200 bypassed flops, a lockup latch on the wrong clock
+     - see `Scan chains`_
+   * - four-state check (``tb/xcheck_tb.sv``)
+     - a copy of the RTL without the reset of ``out_full`` in the L1 request
+       port
+     - ``unknown core output: ... l1req_valid x`` from 29.078 ns, XCHECK FAIL
+   * - ``scripts/feed_points.py``
+     - a DEF whose straps are not on M7
+     - ``FAIL: no VDD strap on M7 within 8.0 um of the bump at (37.28,
+       32.08)``, exit 1
+
+The four-state check also found two faults in the RTL before the freeze: a
+shift by a ticket number that is unknown before the first load made
+``req_ready`` unknown after a core reset alone, and a queue entry's wait
+field was read in the cycle before it was first written, which made
+``l2req_valid`` unknown in the synthesized netlist (fixed in 2a143c3).
