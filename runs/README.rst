@@ -758,6 +758,15 @@ has no antenna rules) and lock (the clean checkout had no ``../shared/lock``
 beside it; the lock check passes in the working repository, build/integ/func2).
 The power check's per-instance figures sum to about 142 mW.
 
+The run had not finished when the session had to end, so it was stopped after
+about 2 hours 55 minutes of sign-off. At that point DRC had checked 166 of its
+198 windows, the mutant check had made 97 runs, and the constraint audits of
+both modes were still running. Not finished, and so not judged: drc, mutants,
+clocks, sdc, constrained, exceptions, goals, levels, faults and record. With
+``-j 4``, DRC's windows and the two audits shared the four slots for most of
+the last two hours, so a whole run at this size takes well over three hours
+here.
+
 Own scripts seen to fail
 ------------------------
 

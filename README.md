@@ -56,7 +56,7 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks of the lock, the design description, the bench, coverage and mutants, then the four-state reset check on the RTL, synthesis, the same check on the synthesized netlist, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
 
-`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 15 minutes on 8 threads, and the sign-off with `SIGNOFF_CORES=4`, which stays within 48 GB, more than three hours (release-1 was stopped after 2 hours 50 minutes, with DRC two thirds done).
+`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 15 minutes on 8 threads, and the sign-off with `SIGNOFF_CORES=4`, which stays within 48 GB, more than three hours (release-1's sign-off was stopped after about 2 hours 55 minutes, with 166 of 198 DRC windows done).
 
 | Command | What it does |
 |---|---|
