@@ -725,6 +725,11 @@ no buffers. The tree builder estimates its wires on M5, the layer of the
 trunks and drops, rather than on the kit's default, which is close to M2, so
 that the tree buffers are sized for the wires they drive.
 
+The trunk is not yet built by hand. In the first routed layouts the tree
+builder made its own balanced tree from the pin, rooted in the centre gap,
+and a hand-built trunk along the long axis ran out of memory in the tree
+step. The figures of the built tree are in the run records.
+
 ``mmu_clk`` enters at the east end and has a small tree of its own there for
 the MMU link, the read side of the fault queue and the write side of the
 inbound FIFO.
