@@ -43,11 +43,12 @@ help:
 
 # Bench in Verilator
 BENCH_DIR ?= build/bench-run
+BENCH_THREADS ?= 4
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.replace("+test=","").split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 bench:
 	@echo "Building the bench in $(BENCH_DIR)"
-	scripts/run_bench.sh $(BENCH_DIR)
+	scripts/run_bench.sh $(BENCH_DIR) $(BENCH_THREADS)
 
 # Sign-off function checks
 signoff-function:
