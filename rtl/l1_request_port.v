@@ -34,6 +34,8 @@ module l1_request_port (
     wire          out_taken;
     wire          out_free;
     wire          load_out;
+    wire          out_pending;
+    wire          skid_capture;
     wire          load_skid;
     wire          out_full_next;
     wire          skid_valid_next;
@@ -44,8 +46,10 @@ module l1_request_port (
     // issue_ready is low while the skid is full, so C6 never issues then and never waits on l1req_ready.
     assign out_taken = l1req_valid & l1req_ready;
     assign out_free  = ~out_full | out_taken;
-    assign load_out  = out_free & (skid_valid | issue_valid);
+    assign out_pending = skid_valid | issue_valid;
+    assign load_out  = out_free & out_pending;
     assign load_skid = issue_valid & ~out_free;
+    assign skid_capture = out_full & ~skid_valid;
 
     assign out_full_next   = load_out | (out_full & ~out_taken);
     assign skid_valid_next = load_skid | (skid_valid & ~out_free);
@@ -81,15 +85,21 @@ module l1_request_port (
 
     // Load the output register
     // A load in the skid is older than the one arriving from C6, so it goes out first.
+    // The clock gate opens whenever a load waits, and out_free picks between a new load and the held one on
+    // the data side, so that l1req_ready reaches only register inputs and never the clock gate's enable.
     clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (load_out),
+        .enable      (out_pending),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always @(posedge out_clk) begin
-        if (skid_valid) begin
+        if (~out_free) begin
+            l1req_addr <= l1req_addr;
+            l1req_mask <= l1req_mask;
+            l1req_tag  <= l1req_tag;
+        end else if (skid_valid) begin
             l1req_addr <= skid_addr;
             l1req_mask <= skid_mask;
             l1req_tag  <= skid_tag;
@@ -101,11 +111,12 @@ module l1_request_port (
     end
 
     // Load the skid
-    // Every issued load is written, because C6 issues only while the skid is empty and the skid is read only once
-    // skid_valid is set. Keeping l1req_ready out of this enable shortens the port input's path to the clock gate.
+    // The skid takes the issue bus in every cycle in which it is empty and the output register is full, because
+    // C6 issues only while the skid is empty and the skid is read only once skid_valid is set. Both terms are
+    // registers here, so neither l1req_ready nor C6's late issue_valid reaches the clock gate's enable.
     clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (issue_valid),
+        .enable      (skid_capture),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );

@@ -60,11 +60,10 @@ module return_merge (
     reg  [ENTRY_BITS-1:0] r1_entry;
 
     wire                  r0_free;
-    wire                  r0_load;
     wire                  r0_advance;
     wire                  r1_advance;
     wire                  r1_hold;
-    wire                  skid_load;
+    wire                  skid_capture;
     wire                  skid_valid_next;
 
     wire [1023:0]         r1_data;
@@ -121,8 +120,7 @@ module return_merge (
     // The data mux takes its select from a copy of skid_valid, so that its wide fan-out stays off the clock gate enable.
     assign r0_advance = r0_valid && (!r1_valid || r1_advance);
     assign r0_free = !r0_valid || r0_advance;
-    assign r0_load = r0_free && (skid_valid || l1ret_fire);
-    assign skid_load = !r0_free && l1ret_fire;
+    assign skid_capture = !r0_free && !skid_valid;
     assign skid_valid_next = !r0_free && (skid_valid || l1ret_fire);
 
     always @(posedge core_clk) begin
@@ -139,9 +137,12 @@ module return_merge (
         end
     end
 
+    // The skid takes the return bus in every cycle in which it is empty and R0 is held, and R0 takes its input in
+    // every cycle in which it is free: skid_valid and r0_valid say whether a return was taken, so l1ret_valid
+    // reaches only register inputs and never a clock gate's enable.
     clock_gate u_skid_gate (
         .clk         (core_clk),
-        .enable      (skid_load),
+        .enable      (skid_capture),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
@@ -153,7 +154,7 @@ module return_merge (
 
     clock_gate u_r0_gate (
         .clk         (core_clk),
-        .enable      (r0_load),
+        .enable      (r0_free),
         .test_enable (scan_en),
         .gated_clk   (r0_clk)
     );
