@@ -7,6 +7,7 @@ module l1_request_port (
     input  wire            scan_en,
 
     // issue from C6
+    input  wire            issue_candidate,
     input  wire            issue_valid,
     output reg             issue_ready,
     input  wire [1535:0]   issue_addr,
@@ -35,6 +36,7 @@ module l1_request_port (
     wire          out_free;
     wire          load_out;
     wire          out_pending;
+    wire          out_capture;
     wire          skid_capture;
     wire          load_skid;
     wire          out_full_next;
@@ -47,6 +49,7 @@ module l1_request_port (
     assign out_taken = l1req_valid & l1req_ready;
     assign out_free  = ~out_full | out_taken;
     assign out_pending = skid_valid | issue_valid;
+    assign out_capture = skid_valid | (issue_candidate & issue_ready);
     assign load_out  = out_free & out_pending;
     assign load_skid = issue_valid & ~out_free;
     assign skid_capture = out_full & ~skid_valid;
@@ -85,11 +88,14 @@ module l1_request_port (
 
     // Load the output register
     // A load in the skid is older than the one arriving from C6, so it goes out first.
-    // The clock gate opens whenever a load waits, and out_free picks between a new load and the held one on
-    // the data side, so that l1req_ready reaches only register inputs and never the clock gate's enable.
+    // The clock gate opens whenever the skid holds a load or C6 holds one while issue_ready is high, a superset of
+    // the cycles in which a load waits that comes from registers only. out_free picks between a new load and the
+    // held one on the data side, so neither l1req_ready nor C6's late issue decision reaches the gate's enable.
+    // A load written without an issue leaves out_full low, and the output carries no meaning while l1req_valid
+    // is low.
     clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_pending),
+        .enable      (out_capture),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );

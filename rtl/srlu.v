@@ -637,6 +637,7 @@ module srlu #(
         .core_reset       (core_reset),
         .ports_open       (ports_open),
         .scan_en          (scan_en),
+        .issue_candidate  (c6_valid),
         .issue_valid      (issue_valid),
         .issue_ready      (issue_ready),
         .issue_addr       (issue_addr),
