@@ -14,6 +14,11 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/srlu_func.sdc
 
 # Leave scan_en free in the constraints, so that repair also sees the shift paths
 export SCAN_ENABLE_FREE = 1
+# Input paths keep 20 ps of hold beyond HOLD_SLACK_MARGIN in the repairs: from
+# global routing to extraction their fast-corner hold fell by about 15 ps
+# (outgate-3 against its global routing), more than that of paths between
+# registers; doc/plan.rst, Layout flow, gives the reason.
+export INPUT_HOLD_MARGIN_PS = 20
 
 # Seven-layer technology
 # The platform assigns these without ?=, so they must be overrides to win.
