@@ -5,7 +5,8 @@
 # otherwise fold an input buffer into the gate behind it and leave the
 # port on logic, so each port's own net is kept as it is; repair still
 # sizes the buffer and works on the net beyond it. Clock ports are left
-# free for the tree builder.
+# free for the tree builder, and the supply nets for the global connections
+# of the cells that later steps add.
 # An input that drives more than a lone buffer or inverter gets a buffer of
 # its own first: global placement leaves a few such ports.
 set added_buffers 0
@@ -34,7 +35,7 @@ puts "placed repair: $added_buffers input ports given a buffer"
 
 set kept_ports 0
 foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {core_clk mmu_clk}} {
+    if {[$bterm getSigType] in {CLOCK POWER GROUND} || [$bterm getName] in {core_clk mmu_clk}} {
         continue
     }
     set net [$bterm getNet]
