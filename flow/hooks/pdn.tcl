@@ -42,8 +42,21 @@ add_pdn_stripe -grid mesh -layer M6 -width 0.288 -spacing 2.142 -pitch 4.86 -off
 # inside an M7 strap, are removed after the grid is built (grid_vias.tcl).
 add_pdn_connect -grid mesh -layers {M6 M7} -max_rows 1 -max_columns 4 -cut_pitch {0.078 0.078}
 
+# Register file grid
+# The two 64 x 64 register files draw the most current for their footprint
+# (8.36 x 28 um, with a read and a write clock), and on release-2 their
+# supply pins were the only nodes over 3% of static drop, 1 point above the
+# cells beside them. Their M5 straps stand at half the pitch of the other
+# macros', which halves the run along each M4 supply pin to a strap and
+# doubles the cuts up to M6.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+    -orient {R0 R180 MX MY} -halo {1.0 0.54 1.0 0.54}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 0.6
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 # Macro grid
-# M5 straps over each macro join its M4 supply pins to the M6 straps.
+# M5 straps over each other macro join its M4 supply pins to the M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {1.0 0.54 1.0 0.54}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
