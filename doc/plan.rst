@@ -629,7 +629,7 @@ M7.
    * - M5
      - vertical
      - 0.12 um
-     - 2.4 um, over macros only
+     - 2.4 um over the SRAMs, 1.2 um over the two register files
      - not limited
 
 A track counts as used by the grid when a minimum-width wire on it would
@@ -712,8 +712,20 @@ static-drop estimate by the router's own analysis on the placed design, at the
 slow corner with vectorless activity and these feed points, gave 3.06% on VDD
 and 2.95% on VSS at that pitch, and 2.46% and 2.63% at 5.76 um. The worst spot
 was the centre gap beside the status table. That estimate only sized the grid.
-The drop of record is the sign-off figure at its own corner and activity, which
-is open until the first routed run.
+The drop of record is the sign-off figure at its own corner and activity.
+
+Sign-off adds the specification's macro powers to what each macro's Liberty
+view draws. The kit's views charge 1.345 pJ on each edge of each clock pin,
+about 2.9 mW for a macro with one clock at 1.07 GHz and 5.7 mW for a register
+file, which has a read and a write clock, so sign-off counts the macros at
+3.0 to 6.8 mW each where the specification estimates 0.8 to 2.0 mW. At
+release-2 the drop was 3.35% on VDD and 3.05% on VSS, and the only nodes over
+3% were the supply pins of the status table, a 64 x 64 register file in the
+centre gap (6.8 mW there). The other register file, the fault queue's at the
+east end, came next with 2.98% on VDD; no cell's drop passed 2.33% on VDD or
+2.59% on VSS. The register files are 8.36 um wide, so the M5 straps
+at a 2.4 um pitch met their M4 supply pins only three times for each rail.
+Their straps are therefore at half that pitch since release-2.
 
 Clock trees
 -----------
@@ -751,6 +763,18 @@ Before the tree is built, each such gate is therefore copied once for every
 group of nearby loads, and each copy is placed among its own group. The enable
 nets, which now reach copies across the block, are buffered before timing
 repair.
+
+A gate copy's clock pin arrives ahead of its registers' clock pins, so an
+enable loses that lead against a path to a register's data pin. No input port
+and no late decision therefore reaches a clock gate's enable where a wide
+register sits behind it. The L1 output register's gate opens whenever its skid
+or C6 holds a load while ``issue_ready`` is high, and the register takes the
+held or the new load by ``out_free`` on its data side, so ``l1req_ready`` and
+C6's issue decision reach data pins only. The L1 skid's gate opens while the
+output register is full and the skid empty, return merge's skid gate while it
+is empty and R0 is held, and R0's gate whenever R0 is free. A register written
+without a transfer stays invalid. Sign-off of release-1 and release-2 had
+failed setup on ``l1req_ready`` into the output register's gate copies.
 
 With both trees built, the constraints are read again so that the port delays
 count from the mean arrival of the built tree, and setup and hold are repaired
@@ -879,6 +903,19 @@ every object by query.
      - Filler cells, extraction, the final netlist and DEF, functional timing
        at both corners with ``scan_en`` held low, and the GDS merged with the
        kit's cells
+
+Each data input that drives more than a lone buffer or inverter after global
+placement gets a buffer of its own at detailed placement, and every port's own
+net is then kept from timing repair, which otherwise folds a port buffer into
+the gate behind it. Repair still sizes the buffers and works beyond them.
+
+The constraints move the inputs' earliest arrival 20 ps before the mean clock
+arrival in the layout flow only (``INPUT_HOLD_MARGIN_PS``), so that hold repair
+leaves the input paths that much more than ``HOLD_SLACK_MARGIN``. From global
+routing to extraction their fast-corner hold fell by about 15 ps on outgate-3,
+where the paths between registers kept their margin, because an input's path
+is a port buffer and a wire to a register whose clock comes late through a gate
+copy. The final timing is read again without the margin, as sign-off reads it.
 
 Signals are routed on M2 to M7. M1 carries only the cells' pins and the
 followpin rails. Clock nets are routed on M4 and above, near the M5 that their
