@@ -180,6 +180,66 @@ measured before routing, so those columns stay empty until the first routed run.
      - 0
      - 213,124
      -
+   * - release-2
+     - 2a143c3
+     - routed from a clean checkout of 309e84c by ``make signoff``
+     - -48.3
+     - -2,932
+     - +7.2
+     -
+     - 0
+     - 214,949
+     -
+   * - outgate-1
+     - working copy after 309e84c (L1 output register's data-side hold only)
+     - routed, build/layout
+     - -41.9
+     - -1,701
+     - +1.5
+     -
+     - 0
+     - not kept
+     -
+   * - outgate-2
+     - working copy (the RTL of 4539c2e)
+     - routed, with port nets kept from repair
+     - -0.7
+     - -1
+     - -27.6
+     -
+     - 0
+     - not kept
+     -
+   * - outgate-3
+     - 4539c2e
+     - routed, with port buffers added where placement left none
+     - +5.8
+     - 0
+     - -0.4
+     -
+     - 0
+     - not kept
+     -
+   * - outgate-4
+     - 4539c2e
+     - routed, with the flow's input hold margin of 20 ps
+     - -37.7
+     - -823
+     - +11.6
+     -
+     - 0
+     - not kept
+     -
+   * - outgate-5
+     - 159c059
+     - routed, with the supply nets left free and the register files' M5 straps at 1.2 um
+     - +23.8
+     - 0
+     - +10.9
+     -
+     - 0
+     - 213,082
+     -
 
 Routed rows give the flow's own timing after extraction at the slow corner,
 and hold at the worse of the slow and fast corners; overflow is global
@@ -766,6 +826,132 @@ clocks, sdc, constrained, exceptions, goals, levels, faults and record. With
 ``-j 4``, DRC's windows and the two audits shared the four slots for most of
 the last two hours, so a whole run at this size takes well over three hours
 here.
+
+Whole sign-off, release-2
+-------------------------
+
+A clean checkout of 309e84c (RTL of 2a143c3, with the fixes made after
+release-1 to the scan outputs' buffers, the seven-layer LEF and the enable
+trees) was built by ``make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record``
+in a folder of its own beside the locked limits, from synthesis to GDS in
+about 15 minutes on 8 threads, then through the project's scripts and the
+whole ``signoff run signoff/srlu.toml``, which started at 10:42. The project's
+scripts all passed (grid tracks M6 22.1% and M7 24.4%, floorplan check on the
+final database, utilization 53.0%, SLVT 8.71% of 214,949 instances, 16 chains
+of 2,608 to 2,610 flops flushed by the shift simulation, the four-state
+checks). The flow's own final timing read -48.3 ps of setup at SS and +7.2 ps
+of hold at FF.
+
+The printed sign-off lines are in ``runs/release-2_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock
+     - passed (2 of 2): the project's copy equals the locked limits
+   * - design, size, structure, bench, coverage, placement, grid, crossings,
+       equiv, rtl, gatesim, macros, power, parasitics, corners, mutants, drc,
+       lvs
+     - passed; bench 16 of 16, coverage 99.56% of lines and 99.65% of
+       branches, gatesim 24 of 24, mutants with one survivor (103, the PENDING
+       test that is likely unreachable); DRC on 198 of the die's 986
+       windows, as the check draws them
+   * - slack
+     - setup func SS -47.1 ps, 125 of 89,081 endpoints, TNS -3.20 ns, on
+       ``l1req_ready`` into the L1 output register's clock gate copies; TT
+       +76.4 ps, FF +140.3 ps; shift +4.51 ns at SS. Hold passed in both modes:
+       +15.6 ps (SS), +12.3 ps (TT), +7.5 ps (FF). The pending hold row was
+       then stale, which the check counts as a failed item.
+   * - electrical
+     - every port buffered; the pending port_buffers row was stale (a failed
+       item)
+   * - ir
+     - VDD 3.35%, VSS 3.05%, both at the status table's supply pins (open)
+   * - sdc, constrained, exceptions, clocks
+     - not judged: the two constraint audits (one a mode, one thread each)
+       were stopped at 13:11, after 3 hours 24 minutes, which the check
+       prints as an error. Each had traced 3,463 (func) and 3,447 (shift) of
+       the 5,676 ports in the first of its two passes over every port. A
+       probe on the same layout and parasitics afterwards (openroad, one
+       thread, the SS corner) took 1.9 to 2.6 s for each trace from an input
+       port and 0 to 0.2 s for each trace to an output port, so the
+       2,837 inputs cost about 1.8 hours a pass and each audit would have
+       needed about 4.3 hours in all, ending near 16:10. They were stopped
+       on the wrong estimate that they needed 5.7 hours, from the rate over
+       the last 20 minutes, which held mostly inputs. The same three checks
+       run in CI's early sign-off of the placed design with ideal clocks,
+       where bits of a bus are traced together, and pass there (21, 19 and
+       3 items on the placed outgate-5 design, 24 minutes).
+
+Handshake inputs, port buffers and input hold
+---------------------------------------------
+
+release-2's sign-off (below) failed setup at SS on ``l1req_ready`` into the
+copies of the L1 output register's clock gate, as release-1 had. A gate
+copy's clock pin comes ahead of its registers', so an input that the
+constraints budget against the registers' mean arrival loses that lead at
+each copy, and the copies span the L1 request pins. The runs outgate-1 to
+outgate-5 (build/layout of the working repository, 8 threads) took the
+handshakes off the gate enables one step at a time and read the flow's final
+timing after each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst setup at SS, worst hold, and where
+   * - outgate-1
+     - The L1 output register's gate opens whenever a load waits, and the
+       register holds or loads on its data side by ``out_free``.
+     - -41.9 ps; +1.5 ps. The worst paths moved to the same pattern at the
+       next gates: C6's ``issue_valid`` into the L1 skid's gate (-30 ps) and
+       ``l1ret_valid`` into return merge's R0 gate (-34 ps).
+   * - outgate-2
+     - The L1 skid's gate opens while the output register is full and the
+       skid empty; return merge's skid gate while it is empty and R0 held,
+       R0's gate while R0 is free (commit 4539c2e). Port nets kept from
+       repair.
+     - -0.7 ps; -27.6 ps on ``l1ret_data[264]`` into return merge's skid:
+       8 inputs had no buffer after global placement, so with their nets
+       kept hold repair could not pad them.
+   * - outgate-3
+     - A buffer for each input that drives more than a lone buffer or
+       inverter, before the nets are kept.
+     - +5.8 ps; -0.4 ps at the fast corner on an ``l1ret_data`` input into
+       return merge's skid. Every port meets a lone buffer or inverter.
+   * - outgate-4
+     - The flow's input hold margin of 20 ps.
+     - +11.6 ps of hold, now on scan shift paths; setup -37.7 ps on C6's
+       issue decision into the L1 output register's gate copies, which
+       outgate-3 had met only by placement.
+   * - outgate-5
+     - The output register's gate opens from registers only, ``c6_valid``
+       and ``issue_ready`` (commit 159c059); supply nets left out of the kept
+       nets; the register files' M5 straps at half the pitch.
+     - +23.8 ps; +25.6 ps at SS and +10.9 ps at FF. 213,082 instances.
+
+outgate-2 to outgate-4 also marked the VDD and VSS port nets as kept, so the
+global connections after placement skipped them and about 3,300 cells added
+later (gate copies, tree and repair buffers) had their supply pins on no net.
+The flow's own drop analysis warned of it (PSM-9092); commit 7f9a515 leaves
+the supply and clock ports free, and outgate-5 has no such cell. Their timing
+figures stand, since timing does not read the supply connections, but those
+layouts are not usable.
+
+The RTL of 159c059 passed the sign-off bench (16 of 16), coverage (99.56% of
+lines, 99.65% of branches) and the mutant check (figures of 100% over all
+modules and 95% in control logic; its one survivor is the likely unreachable
+PENDING test of mutant 103, now numbered 104) in ``signoff run --only bench,coverage,mutants
+-j 2`` (build/signoff/rtl3), the four-state reset check on the RTL and on its
+synthesized netlist, and the equivalence proof of that netlist against the
+RTL. On outgate-5 the chain report (16 chains of 2,609 to 2,611 flops), the
+shift simulation (16 chains flushed), the grid tracks (M6 22.1%, M7 24.4%),
+the floorplan check, the SLVT share (6.34%) and the clock report (core_clk
+at SS 380.0 to 436.6 ps, port registers -18.4 to +21.0 ps about the mean)
+passed.
 
 Own scripts seen to fail
 ------------------------
