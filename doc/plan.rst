@@ -724,7 +724,8 @@ centre gap (6.8 mW there). The other register file, the fault queue's at the
 east end, came next with 2.98% on VDD; no cell's drop passed 2.33% on VDD or
 2.59% on VSS. The register files are 8.36 um wide, so the M5 straps
 at a 2.4 um pitch met their M4 supply pins only three times for each rail.
-Their straps are therefore at half that pitch since release-2.
+Their straps are therefore at half that pitch since release-2, and release-3
+measured 3.11% on VDD (still at the status table, open) and 2.88% on VSS.
 
 Clock trees
 -----------

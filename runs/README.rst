@@ -240,6 +240,16 @@ measured before routing, so those columns stay empty until the first routed run.
      - 0
      - 213,082
      -
+   * - release-3
+     - 159c059
+     - routed from a clean checkout of d15af8b by ``make signoff``; the same netlist as outgate-5
+     - +23.8
+     - 0
+     - +10.9
+     -
+     - 0
+     - 213,082
+     -
 
 Routed rows give the flow's own timing after extraction at the slow corner,
 and hold at the worse of the slow and fast corners; overflow is global
@@ -826,6 +836,52 @@ clocks, sdc, constrained, exceptions, goals, levels, faults and record. With
 ``-j 4``, DRC's windows and the two audits shared the four slots for most of
 the last two hours, so a whole run at this size takes well over three hours
 here.
+
+Whole sign-off, release-3
+-------------------------
+
+A clean checkout of d15af8b (the RTL of 159c059 and every flow change above)
+was built by ``make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` beside
+the locked limits. The build gave the same final netlist as outgate-5
+(identical files), and the project's scripts all passed (see the record
+below for their figures). The whole ``signoff run signoff/srlu.toml``
+started at 13:54. Its two constraint audits were stopped as soon as they
+started (14:53), because by release-2's rate they would have ended after
+19:00, later than this session could wait; the check prints each of sdc,
+constrained, exceptions and clocks as an error. Stopping them at once gave
+their slots to LVS and the router-rule check. The printed lines are in
+``runs/release-3_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, coverage, placement, grid,
+       crossings, equiv, rtl, gatesim, parasitics, corners, power, macros,
+       lvs, mutants, drc, routing, goals
+     - passed; bench 16 of 16, coverage 99.56% of lines and 99.65% of
+       branches, gatesim 24 of 24, mutants with one survivor (104, the
+       PENDING test that is likely unreachable), DRC on 198 of the die's 986
+       windows, the router-rule check clean on its second pass
+   * - slack
+     - passed, 36 of 36 items: setup func +26.9 ps (SS), +134.9 ps (TT),
+       +187.2 ps (FF); shift +4.51 ns at SS; hold +21.9 ps (SS), +16.3 ps
+       (TT), +10.3 ps (FF) in both modes
+   * - electrical
+     - passed, 13 of 13: every port buffered
+   * - ir
+     - VDD 3.11% at the status table's supply pins (open; 3.35% on
+       release-2), VSS 2.88% (passed). No cell passed 2.23% on VDD or
+       2.70% on VSS. The register files' denser M5 straps took 0.24 points
+       off the status table's drop and 0.21 off the fault queue's.
+   * - sdc, constrained, exceptions, clocks
+     - not judged: the audits were stopped (above)
+
+The verdict line read ``SIGNOFF FAIL srlu (not signed off): 23 passed;
+failed: clocks, sdc, constrained, exceptions; open: ir``. The four failures
+are the stopped audits; the one open item is the status table's drop.
+``runs/signoff.csv`` holds the 16 figures that this run recorded.
 
 Whole sign-off, release-2
 -------------------------

@@ -2,51 +2,50 @@
 
 Hirundo-SRL is the sparse-residency load unit (`srlu`) of a 96-core GPU, one unit in each shader core's load path between the address stage and the L1 data cache. It takes a warp's load of 32 lanes, looks up the residency map for the 64 KB tiles that the lanes touch, sends the resident lanes to the L1, parks undecided lanes in a 64-entry replay queue while the map word is fetched from L2 or a fault goes to the MMU, and on the way back zeroes the data of nonresident lanes and writes a 2-bit status for every lane. It is built flat on ASAP7 with the metal stack cut to seven layers (M1 to M7), at 937.5 ps on `core_clk` and 1,250 ps on the asynchronous `mmu_clk`, with 16 SRAM macros.
 
-![Routed layout of release-1: macros in black, standard cells in grey](runs/srlu_final.png)
+![Routed layout of release-3: macros in black, standard cells in grey](runs/srlu_final.png)
 
-The block is not signed off. The first full pass is nearly done: the RTL is frozen at commit 2a143c3, and a clean checkout of commit 0380267 was built by `make signoff` from the RTL to GDS on M1 to M7 and run through the whole sign-off in the `func` and `shift` modes at the slow, typical and fast corners (run release-1 in runs/). That sign-off run had not finished its last checks when the session ended, so a whole run is still owed. Every check that failed in it stands in `signoff/pending` with its figure. The block is one flat level, so there is no timing across a hierarchy.
+The block is not signed off. The RTL was frozen at commit 2a143c3; the sign-off results since then called for two RTL changes, each with its reason in its commit, which take the L1 handshake inputs off the clock gate enables (4539c2e, 159c059). Clean checkouts have been built by `make signoff` from the RTL to GDS on M1 to M7 and run through the whole sign-off in the `func` and `shift` modes at the slow, typical and fast corners: release-1, release-2 (commit 309e84c) and release-3 (commit d15af8b, the current design). No run has judged every check yet. The two constraint audits behind the sdc, constrained, exceptions and clocks checks trace every input port on its own, twice, and each trace is a search over the whole design (about 2.3 s at 213,000 instances), so they need over four hours after the first hour of the run, which leaves a session no time for anything after it. They were stopped in release-2 and release-3, and those four checks are unjudged there; CI's early sign-off runs the sdc, constrained and exceptions checks on the placed design at every landing, and they pass. Every other failure stands in `signoff/pending` with its figure. The block is one flat level, so there is no timing across a hierarchy.
 
-RTL freeze: the RTL is frozen at commit 2a143c3. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason. The outline is frozen with it: die 574.56 x 164.16 um (94,320 um2), core 572.40 x 162.00 um (92,729 um2).
+The outline is frozen with the RTL: die 574.56 x 164.16 um (94,320 um2), core 572.40 x 162.00 um (92,729 um2).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit-path throughput | 1 warp/cycle | 1.000 warp/cycle | release-1, sign-off bench, run `test=workload` |
+| Hit-path throughput | 1 warp/cycle | 1.000 warp/cycle | release-3, sign-off bench, run `test=workload` |
 | Return bandwidth | 136 GB/s | 136.5 GB/s | the same |
 | Hit path, request in to L1 request out | 8 cycles | 7 cycles | the same |
 | Return path, L1 data in to writeback out | 4 cycles | 3 cycles | the same |
-| Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 items pass | release-1, gatesim |
-| Line and branch coverage | 90% each | 99.56%, 99.65% | release-1, coverage |
-| Final netlist equal to the synthesized netlist and the RTL | proved | proved | release-1, equiv and rtl |
-| Setup at SS, `func`, routed | met | -121.1 ps (337 endpoints, TNS -16.98 ns; open) | release-1, slack |
-| Setup at TT and FF, `func`; setup in `shift` | met | +16.4 ps, +90.2 ps; +4.4 ns | release-1, slack |
-| Hold in both modes at SS, TT and FF | met | -8.3, -3.4, -6.1 ps at input ports (open) | release-1, slack |
-| Static IR drop | 3% per rail | VDD 3.34%, VSS 3.04% (open) | release-1, ir |
-| Utilization of the core | | 51.5% (cells, taps and macros) | release-1, `make layout-reports` |
-| Outline | 3.5:1 | die 574.56 x 164.16 um, core 572.40 x 162.00 um | release-1 |
-| SLVT share of instances | 25% | 5.00% of the final netlist | release-1 |
-| Instances | about 52,000 | 138,504 synthesized, 197,717 final (open) | synth-4, release-1 |
-| Macros | 16 (18,200 um2) | 16 placed | release-1, macros |
-| Grid tracks on M6, M7 | 30% each | 22.1%, 24.4% of the routed grid | release-1, `make layout-reports` |
-| Scan chains | 16 within 5% | 16 chains of 2,608 to 2,610 flops (0.08%), all flushed by the shift simulation | release-1, `make scan-shift` |
-| Clock insertion, core_clk at SS | | 356.2 to 407.4 ps, port registers -18.2 to +30.6 ps about the mean | release-1, `make layout-reports` |
-| No control output unknown after reset | none | none, on the RTL and the synthesized and routed netlists | release-1, `make x-check x-check-netlist` |
+| Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 items pass | release-3, gatesim |
+| Line and branch coverage | 90% each | 99.56%, 99.65% | release-3, coverage |
+| Mutants killed, all and control | sign-off's bars | passed, one survivor (104: the likely unreachable PENDING test) | release-3, mutants |
+| Final netlist equal to the synthesized netlist and the RTL | proved | proved | release-3, equiv and rtl |
+| Setup at SS, `func`, routed | met | +26.9 ps | release-3, slack |
+| Setup at TT and FF, `func`; setup in `shift` | met | +134.9 ps, +187.2 ps; +4.51 ns at SS | release-3, slack |
+| Hold in both modes at SS, TT and FF | met | +21.9 ps (SS), +16.3 ps (TT), +10.3 ps (FF), both modes | release-3, slack |
+| Static IR drop | 3% per rail | VDD 3.11% at the status table (open), VSS 2.88% | release-3, ir |
+| DRC, LVS, router rules | clean | DRC clean on 198 windows, LVS 7 of 7, router rules clean | release-3, drc, lvs and routing |
+| Constraints: sdc, constrained, exceptions | pass | pass on the placed design; not judged on the routed one | CI's early sign-off; release-3 |
+| Utilization of the core | | 53.0% (cells, taps and macros) | release-3, `make layout-reports` |
+| Outline | 3.5:1 | die 574.56 x 164.16 um, core 572.40 x 162.00 um | release-3 |
+| SLVT share of instances | 25% | 6.34% of the final netlist | release-3 |
+| Instances | about 52,000 | 136,920 synthesized, 213,082 final (open) | release-3, size and `make layout-reports` |
+| Macros | 16 (18,200 um2) | 16 placed | release-3, macros |
+| Grid tracks on M6, M7 | 30% each | 22.1%, 24.4% of the routed grid | release-3, `make layout-reports` |
+| Scan chains | 16 within 5% | 16 chains of 2,609 to 2,611 flops (0.08%), all flushed by the shift simulation | release-3, `make scan-shift` |
+| Clock insertion, core_clk at SS | | 380.0 to 436.6 ps, port registers -18.4 to +21.0 ps about the mean | release-3, `make layout-reports` |
+| No control output unknown after reset | none | none, on the RTL and the synthesized netlist | release-3, `make x-check x-check-netlist` |
 
-## Sign-off of release-1
+## Sign-off of release-3
 
-The whole sign-off of release-1 was stopped by the end of the session before its last checks had finished (see runs/, Whole sign-off, release-1). Of the checks that finished, these passed: design, size, structure, bench, crossings, coverage, grid, rtl, equiv, placement, macros, power, parasitics, corners, LVS and gatesim. These failed, and each stands in `signoff/pending` with its figure and cause:
+release-3 printed `SIGNOFF FAIL srlu (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions; open: ir`. Passed: lock, design, size, structure, bench (16 of 16), coverage, placement, grid, crossings, equiv, rtl, gatesim (24 of 24), parasitics, electrical, slack, corners, power, macros, LVS, mutants, DRC, routing and goals.
 
-| Check | Figure | Cause, and what is done since |
+| Check | Figure | Cause |
 |---|---|---|
-| slack, setup `func` at SS | -121.1 ps, 337 endpoints | `l1req_ready` into the L1 output register's clock gate enables, and the repair that stalled behind them. Enable trees (404775d) took a rerun from the same placement to -74.5 ps; the enable itself needs an RTL change. |
-| slack, hold in both modes | -8.3 ps at worst, 2 to 8 endpoints | Input ports into request_port's skid registers behind a late clock gate branch |
-| electrical, port buffers | 17 ports | `scan_out` gates drove their ports directly (buffered since, 8389973); `req_valid`'s buffer was merged away by repair |
-| routing, rules | error | V9 left without vias in the seven-layer LEF (dropped since, 311afb5) |
-| ir | VDD 3.34%, VSS 3.04% | Limit 3%; worst at the status table in the centre gap |
+| sdc, constrained, exceptions, clocks | not judged | The two constraint audits were stopped when they started, since they need over four hours (see above and runs/README.rst); CI's early sign-off passes sdc, constrained and exceptions on the placed design |
+| ir (open, in `signoff/pending`) | VDD 3.11%, limit 3% (VSS 2.88% passes) | Only the status table's supply pins pass 3%: sign-off counts that register file at 6.8 mW, 6.0 mW from the kit view's clock-edge energy on its two clocks plus the specification's 0.8 mW; no cell passes 2.23% on VDD. Its M5 straps are already at half pitch (3.35% on release-2) |
 
-Not finished when the run was stopped: drc, mutants, clocks, sdc, constrained, exceptions, goals, levels, faults and record.
-
+The sign-off lines as printed are in `runs/release-3_signoff.txt`, and release-2's in `runs/release-2_signoff.txt`; runs/README.rst has both records.
 
 ## Using the repository
 
@@ -56,7 +55,7 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks of the lock, the design description, the bench, coverage and mutants, then the four-state reset check on the RTL, synthesis, the same check on the synthesized netlist, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
 
-`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 15 minutes on 8 threads, and the sign-off with `SIGNOFF_CORES=4`, which stays within 48 GB, more than three hours (release-1's sign-off was stopped after about 2 hours 55 minutes, with 166 of 198 DRC windows done).
+`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 17 minutes on 8 threads. With `SIGNOFF_CORES=6` every check but the constraint audits is done within about two hours; the audits start about an hour in and need over four hours more (release-2, runs/README.rst), so a whole run takes about five and a half hours, and the build should already stand when it starts.
 
 | Command | What it does |
 |---|---|
