@@ -646,10 +646,8 @@ band on a chain of eight buffers::
                             -209.9   slack (VIOLATED)
 
 The repair goes by its worst end. With that end beyond a tenth of the period
-it takes the target to be out of reach and takes fewer steps::
-
-    [INFO RSZ-9960] The target was taken to be out of reach: at the pace of
-    the first steps over 10 % of the period would stay missed.
+it takes the target to be out of reach and takes fewer steps (its log says
+so; the excerpt is kept with the tool notes under tools/).
 
 Every buffering step after the tree and after global routing was taken back
 (rows ``2bx`` and ``4bx``), because buffering elsewhere did not move that
@@ -824,7 +822,7 @@ proved against the synthesized netlist and the RTL with ``scan_en`` at 0),
 placement, macros, power, parasitics, corners, LVS and gatesim (24 of 24:
 every bench run on the synthesized and the final netlist from three random
 starts and from all ones). Not applicable: frozen, rebuilt, antenna (the kit
-has no antenna rules) and lock (the clean checkout had no ``../shared/lock``
+has no antenna rules) and lock (the clean checkout had no locked limits
 beside it; the lock check passes in the working repository, build/integ/func2).
 The power check's per-instance figures sum to about 142 mW.
 
@@ -992,7 +990,7 @@ timing after each:
 outgate-2 to outgate-4 also marked the VDD and VSS port nets as kept, so the
 global connections after placement skipped them and about 3,300 cells added
 later (gate copies, tree and repair buffers) had their supply pins on no net.
-The flow's own drop analysis warned of it (PSM-9092); commit 7f9a515 leaves
+The flow's own drop analysis warned of it; commit 7f9a515 leaves
 the supply and clock ports free, and outgate-5 has no such cell. Their timing
 figures stand, since timing does not read the supply connections, but those
 layouts are not usable.
