@@ -242,7 +242,7 @@ measured before routing, so those columns stay empty until the first routed run.
      -
    * - release-3
      - 159c059
-     - routed from a clean checkout of d15af8b by ``make signoff``; the same netlist as outgate-5
+     - routed from a clean checkout of 098b019 by ``make signoff``; the same netlist as outgate-5
      - +23.8
      - 0
      - +10.9
@@ -838,9 +838,11 @@ here.
 Whole sign-off, release-3
 -------------------------
 
-A clean checkout of d15af8b (the RTL of 159c059 and every flow change above)
+A clean checkout of 098b019 (the RTL of 159c059 and every flow change above)
 was built by ``make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` beside
-the locked limits. The build gave the same final netlist as outgate-5
+the locked limits. (The checkout was taken before the message of an earlier
+commit was reworded; its files are those of 098b019.) The build gave the
+same final netlist as outgate-5
 (identical files), and the project's scripts all passed (see the record
 below for their figures). The whole ``signoff run signoff/srlu.toml``
 started at 13:54. Its two constraint audits were stopped as soon as they
@@ -990,7 +992,7 @@ timing after each:
 outgate-2 to outgate-4 also marked the VDD and VSS port nets as kept, so the
 global connections after placement skipped them and about 3,300 cells added
 later (gate copies, tree and repair buffers) had their supply pins on no net.
-The flow's own drop analysis warned of it; commit 7f9a515 leaves
+The flow's own drop analysis warned of it; commit 4e67f41 leaves
 the supply and clock ports free, and outgate-5 has no such cell. Their timing
 figures stand, since timing does not read the supply connections, but those
 layouts are not usable.
