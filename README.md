@@ -4,7 +4,7 @@ Hirundo-SRL is the sparse-residency load unit (`srlu`) of a 96-core GPU, one uni
 
 ![Routed layout of release-3: macros in black, standard cells in grey](runs/srlu_final.png)
 
-The block is not signed off. The RTL was frozen at commit 2a143c3; the sign-off results since then called for two RTL changes, each with its reason in its commit, which take the L1 handshake inputs off the clock gate enables (4539c2e, 159c059). Clean checkouts have been built by `make signoff` from the RTL to GDS on M1 to M7 and run through the whole sign-off in the `func` and `shift` modes at the slow, typical and fast corners: release-1, release-2 (commit 309e84c) and release-3 (commit 098b019, the current design). No run has judged every check yet. The two constraint audits behind the sdc, constrained, exceptions and clocks checks trace every input port on its own, twice, and each trace is a search over the whole design (about 2.3 s at 213,000 instances), so they need over four hours after the first hour of the run, which leaves a session no time for anything after it. They were stopped in release-2 and release-3, and those four checks are unjudged there; CI's early sign-off runs the sdc, constrained and exceptions checks on the placed design at every landing, and they pass. Every other failure stands in `signoff/pending` with its figure. The block is one flat level, so there is no timing across a hierarchy.
+The block is not signed off. The RTL was frozen at commit 2a143c3; the sign-off results since then called for two RTL changes, each with its reason in its commit, which take the L1 handshake inputs off the clock gate enables (4539c2e, 159c059). Clean checkouts have been built by `make signoff` from the RTL to GDS on M1 to M7 and run through the whole sign-off in the `func` and `shift` modes at the slow, typical and fast corners: release-1, release-2 (commit 309e84c) and release-3 (commit 098b019, the current design). No run has judged every check yet. The two constraint audits behind the sdc, constrained, exceptions and clocks checks trace every input port on its own, twice, and each trace is a search over the whole design (about 2.3 s at 213,000 instances), so they need over four hours after the first hour of the run, and a whole run about five and a half. They were stopped in release-2 and release-3, and those four checks are unjudged there; CI's early sign-off runs the sdc, constrained and exceptions checks on the placed design at every landing, and they pass. Every other failure stands in `signoff/pending` with its figure. The block is one flat level, so there is no timing across a hierarchy.
 
 The outline is frozen with the RTL: die 574.56 x 164.16 um (94,320 um2), core 572.40 x 162.00 um (92,729 um2).
 
