@@ -24,12 +24,13 @@ include tools/scan.mk
 include tools/checks.mk
 -include model/model.mk
 
-.PHONY: help test bench signoff signoff-early signoff-function clean
+.PHONY: help test bench prove signoff signoff-early signoff-function clean
 
 help:
 	@echo "make test            the checks that CI runs"
 	@echo "make bench           the testbench's runs in Verilator"
 	@echo "make model           the protocol models (outside CI)"
+	@echo "make prove           the miss table's invariants proved by induction"
 	@echo "make synth           synthesis into build/synth"
 	@echo "make layout-ci       the flow through global placement, with its checks"
 	@echo "make equivalence     the synthesized netlist proved equal to the RTL"
@@ -49,6 +50,10 @@ BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.replace("+test="
 bench:
 	@echo "Building the bench in $(BENCH_DIR)"
 	scripts/run_bench.sh $(BENCH_DIR) $(BENCH_THREADS)
+
+# Miss table invariants
+prove:
+	scripts/prove_miss_table.sh build/prove
 
 # Sign-off function checks
 signoff-function:

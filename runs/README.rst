@@ -371,9 +371,12 @@ caught. Three survive:
    * - 103
      - ``miss_table.v``, the PENDING test before an entry is marked stale,
        stuck at 1
-     - Likely unreachable: ``outstanding`` is set only by a request from a
-       PENDING entry, and an invalidate never matches a FREE entry. The
-       sign-off proof did not decide it, and no test is written for it.
+     - Unobservable. ``outstanding`` is set only by a request from a PENDING
+       entry and cleared by the entry's fill, so an entry with a fetch out is
+       FREE or PENDING, and an invalidate never matches a FREE entry. The
+       sign-off proof did not decide it within its time limit. ``make prove``
+       now proves both facts by induction on the miss table (see `Miss table
+       invariants`_), so no test can tell this mutant apart.
 
 Clean-checkout CI
 -----------------
@@ -1039,6 +1042,10 @@ measure was run once on a bad input and failed there:
      - a copy of the RTL without the reset of ``out_full`` in the L1 request
        port
      - ``unknown core output: ... l1req_valid x`` from 29.078 ns, XCHECK FAIL
+   * - ``scripts/prove_miss_table.sh``
+     - a copy of the miss table whose fill no longer clears ``outstanding``
+     - ``DONE (FAIL, rc=2)`` with a counterexample, ``prove: miss table
+       invariants FAILED``, exit 1
    * - ``scripts/feed_points.py``
      - a DEF whose straps are not on M7
      - ``FAIL: no VDD strap on M7 within 8.0 um of the bump at (37.28,
@@ -1049,3 +1056,25 @@ shift by a ticket number that is unknown before the first load made
 ``req_ready`` unknown after a core reset alone, and a queue entry's wait
 field was read in the cycle before it was first written, which made
 ``l2req_valid`` unknown in the synthesized netlist (fixed in 2a143c3).
+
+Miss table invariants
+---------------------
+
+Mutant 104 of release-3 (103 in the earlier draws) removes the PENDING test
+from the branch that marks an invalidated entry stale while its fetch is out
+(``miss_table.v`` line 334), and survived every mutant run. It changes the
+design only where an accepted invalidate matches an entry that has a fetch out
+and is not PENDING. ``scripts/prove_miss_table.sh`` (``make prove``, and the
+``invariants`` check in CI) pastes two assertions into a copy of the module and
+proves them by k-induction to depth 8, starting from a core reset:
+
+* an entry with ``outstanding`` set is FREE or PENDING;
+* an accepted invalidate that matches an entry with ``outstanding`` set finds
+  it PENDING.
+
+Both passed on the RTL of 159c059 (``successful proof by k-induction``, 5 s),
+and also on a copy with mutant 104 applied. The second property is exactly the
+condition under which the mutant and the design differ, so no bench case can
+kill it, and none is written. The script failed as it must on a copy whose
+fill no longer clears ``outstanding``: the base case found a counterexample
+(``DONE (FAIL, rc=2)``).

@@ -34,6 +34,7 @@ verdict_ok() {
 
 check function   make --no-print-directory signoff-function
 check x-check    make --no-print-directory x-check
+check invariants make --no-print-directory prove
 check synthesis  make --no-print-directory synth
 check x-netlist  make --no-print-directory x-check-netlist
 check placement  make --no-print-directory layout-ci

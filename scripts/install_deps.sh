@@ -5,7 +5,7 @@ set -euo pipefail
 
 # Check the installed tools
 missing=()
-for command in signoff verilator openroad yosys klayout tclsh python3 make sha256sum taskset; do
+for command in signoff verilator openroad yosys sby yices-smt2 klayout tclsh python3 make sha256sum taskset; do
     if ! command -v "$command" > /dev/null; then
         missing+=("$command")
     fi

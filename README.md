@@ -18,7 +18,7 @@ The outline is frozen with the RTL: die 574.56 x 164.16 um (94,320 um2), core 57
 | Return path, L1 data in to writeback out | 4 cycles | 3 cycles | the same |
 | Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 items pass | release-3, gatesim |
 | Line and branch coverage | 90% each | 99.56%, 99.65% | release-3, coverage |
-| Mutants killed, all and control | sign-off's bars | passed, one survivor (104: the likely unreachable PENDING test) | release-3, mutants |
+| Mutants killed, all and control | sign-off's bars | passed, one survivor (104, proved unobservable by `make prove`) | release-3, mutants; `make prove` |
 | Final netlist equal to the synthesized netlist and the RTL | proved | proved | release-3, equiv and rtl |
 | Setup at SS, `func`, routed | met | +26.9 ps | release-3, slack |
 | Setup at TT and FF, `func`; setup in `shift` | met | +134.9 ps, +187.2 ps; +4.51 ns at SS | release-3, slack |
@@ -53,7 +53,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the lock, the design description, the bench, coverage and mutants, then the four-state reset check on the RTL, synthesis, the same check on the synthesized netlist, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
+It runs the sign-off checks of the lock, the design description, the bench, coverage and mutants, then the four-state reset check on the RTL, the induction proof of the miss table's invariants, synthesis, the same check on the synthesized netlist, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
 
 `make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 17 minutes on 8 threads. With `SIGNOFF_CORES=6` every check but the constraint audits is done within about two hours; the audits start about an hour in and need over four hours more (release-2, runs/README.rst), so a whole run takes about five and a half hours, and the build should already stand when it starts.
 
@@ -61,6 +61,7 @@ It runs the sign-off checks of the lock, the design description, the bench, cove
 |---|---|
 | `make bench` | The bench's runs in Verilator |
 | `make model` | The protocol models in Murphi (outside CI; needs Debian's `rumur`) |
+| `make prove` | The miss table's invariants proved by k-induction (SymbiYosys with Yices) |
 | `make tech` | The seven-layer technology files under `build/tech/` |
 | `make synth` | Synthesis into `build/synth/` |
 | `make layout-ci` | The flow through placement, with its checks and the picture |
@@ -75,7 +76,7 @@ It runs the sign-off checks of the lock, the design description, the bench, cove
 
 ## Tools
 
-The project needs the installed `signoff` command (sign-off is `signoff run signoff/srlu.toml`, and only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD, KLayout and Tcl. The synthesis, place-and-route, simulation and equivalence tools that the team uses, their versions and the step that each runs are in `tools/README.rst`.
+The project needs the installed `signoff` command (sign-off is `signoff run signoff/srlu.toml`, and only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD, KLayout, SymbiYosys with Yices, and Tcl. The synthesis, place-and-route, simulation and equivalence tools that the team uses, their versions and the step that each runs are in `tools/README.rst`.
 
 ## Layout of the repository
 
