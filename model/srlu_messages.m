@@ -11,10 +11,16 @@ const
   MAX_MMU_RESETS: 1;
   MAX_REMAPS: 1;
 
+  -- The link generation counts modulo 2 here, not 256. The MMU answers or drops a record before the reset that
+  -- would bring the count back to the record's value, which is the loosest form of its condition.
+  LINK_GENERATIONS: 2;
+
   -- Set each switch to false to reproduce the failure that it guards against.
-  RESET_NEEDS_DRAIN: true;
-  INVAL_KEEPS_FAULT: true;
+  RESET_HOLDS_ENTRY: true;
   RESEND_AFTER_STALE_FILL: true;
+  INVAL_MARKS_FAULT_STALE: true;
+  MMU_RESET_STEPS_LINK: true;
+  MMU_RESET_INVALIDATES_ALL: true;
 
 type
   word_t: 0..WORDS-1;
@@ -22,6 +28,8 @@ type
   load_t: 0..LOADS-1;
   version_t: 0..MAX_REMAPS;
   life_t: 0..MAX_CORE_RESETS;
+  resets_t: 0..MAX_CORE_RESETS+MAX_MMU_RESETS;
+  link_t: 0..LINK_GENERATIONS-1;
 
   entry_state_t: enum { FREE, PENDING, FILLED, FAULT, ERR };
 
@@ -47,21 +55,23 @@ type
     absent: boolean;
   end;
 
+  -- Fault record, with model-only reset count, word and the version of its absent fill
   fault_record_r: record
-    generation: boolean;
+    generation: link_t;
     entry: entry_t;
-    life: life_t;
+    resets: resets_t;
     word: word_t;
+    version: version_t;
   end;
 
   inbound_kind_t: enum { REPLY, INVAL_WORD, INVAL_ALL };
 
   inbound_r: record
     kind: inbound_kind_t;
-    generation: boolean;
+    generation: link_t;
     entry: entry_t;
     refuse: boolean;
-    life: life_t;
+    resets: resets_t;
     word: word_t;
     version: version_t;
   end;
@@ -72,7 +82,6 @@ type
     kind: maint_kind_t;
     word: word_t;
     data: version_t;
-    version: version_t;
   end;
 
   load_state_t: enum { IDLE, WAITING, DONE };
@@ -90,8 +99,8 @@ type
 
 var
   generation: boolean;
-  life: life_t;
-  core_resets: 0..MAX_CORE_RESETS;
+  link_generation: link_t;
+  core_resets: life_t;
   mmu_resets: 0..MAX_MMU_RESETS;
   remaps: 0..MAX_REMAPS;
 
@@ -115,13 +124,15 @@ var
   inbound_count: 0..LINK_DEPTH;
   inbound: array [0..LINK_DEPTH-1] of inbound_r;
 
+  -- invalidate-all owed after an MMU reset
+  flush_owed: boolean;
+
   -- bank maintenance
   maint_count: 0..MAINT_DEPTH;
   maint: array [0..MAINT_DEPTH-1] of maint_r;
 
-  -- Newest map version invalidated in the miss table and in the banks (model only)
+  -- Newest map version invalidated in the miss table (model only)
   table_seen: array [word_t] of version_t;
-  bank_seen: array [word_t] of version_t;
 
 -- Functions
 
@@ -129,6 +140,7 @@ procedure clear_entry(e: entry_t);
 begin
   undefine entries[e];
   entries[e].state := FREE;
+  entries[e].outstanding := false;
 end;
 
 procedure clear_load(l: load_t);
@@ -149,18 +161,19 @@ begin
   return n;
 end;
 
+-- Count the entry's fetches in flight, whatever their generation
 function requests_in_flight(e: entry_t): 0..2*L2_DEPTH;
 var n: 0..2*L2_DEPTH;
 begin
   n := 0;
   for i: 0..L2_DEPTH-1 do
     if i < l2_count then
-      if l2_flight[i].generation = generation & l2_flight[i].entry = e then
+      if l2_flight[i].entry = e then
         n := n + 1;
       end;
     end;
     if i < fill_count then
-      if fill_flight[i].generation = generation & fill_flight[i].entry = e then
+      if fill_flight[i].entry = e then
         n := n + 1;
       end;
     end;
@@ -168,22 +181,69 @@ begin
   return n;
 end;
 
-function old_in_flight(): boolean;
+function next_link(): link_t;
 begin
-  for i: 0..L2_DEPTH-1 do
-    if i < l2_count & l2_flight[i].generation != generation then
-      return true;
-    end;
-    if i < fill_count & fill_flight[i].generation != generation then
-      return true;
-    end;
-  end;
+  return (link_generation + 1) % LINK_GENERATIONS;
+end;
+
+-- Check the MMU's condition on its records
+function link_would_wrap(): boolean;
+begin
   for i: 0..LINK_DEPTH-1 do
-    if i < mmu_count & mmu_held[i].generation != generation then
-      return true;
+    if i < mmu_count then
+      if mmu_held[i].generation = next_link() then
+        return true;
+      end;
     end;
   end;
   return false;
+end;
+
+-- Find an invalidate of the word that the unit has accepted and not yet carried out
+function invalidate_on_way(w: word_t; to_bank: boolean): boolean;
+begin
+  if flush_owed then
+    return true;
+  end;
+  for i: 0..LINK_DEPTH-1 do
+    if i < inbound_count then
+      if inbound[i].kind = INVAL_ALL then
+        return true;
+      end;
+      if inbound[i].kind = INVAL_WORD then
+        if inbound[i].word = w then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  if to_bank then
+    for i: 0..MAINT_DEPTH-1 do
+      if i < maint_count then
+        if maint[i].kind = MAINT_INVAL_ALL then
+          return true;
+        end;
+        if maint[i].kind = MAINT_INVAL_WORD then
+          if maint[i].word = w then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Decide whether a fill will be installed
+function fill_installs(m: l2_message_r): boolean;
+begin
+  if m.absent | m.generation != generation then
+    return false;
+  end;
+  if entries[m.entry].state != PENDING then
+    return false;
+  end;
+  return entries[m.entry].outstanding & !entries[m.entry].stale;
 end;
 
 procedure remove_l2(i: 0..L2_DEPTH-1);
@@ -241,6 +301,17 @@ begin
   undefine inbound[inbound_count];
 end;
 
+procedure push_inbound_invalidate(kind: inbound_kind_t; w: word_t);
+begin
+  undefine inbound[inbound_count];
+  inbound[inbound_count].kind := kind;
+  if kind = INVAL_WORD then
+    inbound[inbound_count].word := w;
+  end;
+  inbound[inbound_count].version := map_version[w];
+  inbound_count := inbound_count + 1;
+end;
+
 procedure pop_maint();
 begin
   for k: 0..MAINT_DEPTH-1 do
@@ -252,12 +323,16 @@ begin
   undefine maint[maint_count];
 end;
 
-procedure push_maint(kind: maint_kind_t; w: word_t; d: version_t; v: version_t);
+procedure push_maint(kind: maint_kind_t; w: word_t; d: version_t);
 begin
+  undefine maint[maint_count];
   maint[maint_count].kind := kind;
-  maint[maint_count].word := w;
-  maint[maint_count].data := d;
-  maint[maint_count].version := v;
+  if kind != MAINT_INVAL_ALL then
+    maint[maint_count].word := w;
+  end;
+  if kind = MAINT_FILL then
+    maint[maint_count].data := d;
+  end;
   maint_count := maint_count + 1;
 end;
 
@@ -269,7 +344,16 @@ begin
   undefine inbound;
 end;
 
--- Turn an entry back into a fetch after an invalidate
+procedure fetch_again(e: entry_t);
+begin
+  entries[e].state := PENDING;
+  entries[e].request_owed := true;
+  entries[e].stale := false;
+  entries[e].record_owed := false;
+  undefine entries[e].data;
+end;
+
+-- Apply an invalidate to one entry
 procedure invalidate_entry(e: entry_t);
 begin
   switch entries[e].state
@@ -278,16 +362,25 @@ begin
       entries[e].stale := true;
     end;
   case FILLED:
-    entries[e].state := PENDING;
-    entries[e].request_owed := true;
-    undefine entries[e].data;
+    fetch_again(e);
   case FAULT:
-    if !INVAL_KEEPS_FAULT then
-      entries[e].state := PENDING;
-      entries[e].request_owed := true;
-      entries[e].record_owed := false;
+    if INVAL_MARKS_FAULT_STALE then
+      if entries[e].record_owed then
+        fetch_again(e);
+      else
+        entries[e].stale := true;
+      end;
     end;
   else
+  end;
+end;
+
+procedure invalidate_every_entry();
+begin
+  for e: entry_t do
+    if entries[e].state != FREE then
+      invalidate_entry(e);
+    end;
   end;
 end;
 
@@ -298,7 +391,8 @@ var found: boolean;
 begin
   w := loads[l].word;
   if bank[w].valid then
-    assert bank[w].data >= bank_seen[w] "hit on a word older than a completed invalidate";
+    assert bank[w].data = map_version[w] | invalidate_on_way(w, true)
+      "bank hit on a word older than an accepted invalidate";
     clear_load(l);
     loads[l].state := DONE;
     return;
@@ -308,7 +402,8 @@ begin
       if entries[e].word = w then
         switch entries[e].state
         case FILLED:
-          assert entries[e].data >= table_seen[w] "miss table data older than an accepted invalidate";
+          assert entries[e].data = map_version[w] | invalidate_on_way(w, false)
+            "miss table hit on a word older than an accepted invalidate";
           clear_load(l);
           loads[l].state := DONE;
         case ERR:
@@ -326,12 +421,11 @@ begin
   end;
   found := false;
   for e: entry_t do
-    if !found & entries[e].state = FREE then
+    if !found & entries[e].state = FREE & !entries[e].outstanding then
       found := true;
       entries[e].state := PENDING;
       entries[e].word := w;
       entries[e].request_owed := true;
-      entries[e].outstanding := false;
       entries[e].stale := false;
       entries[e].record_owed := false;
       entries[e].refused := false;
@@ -349,7 +443,7 @@ ruleset second_word: word_t; absent_first: boolean; absent_second: boolean do
 startstate
 begin
   generation := false;
-  life := 0;
+  link_generation := 0;
   core_resets := 0;
   mmu_resets := 0;
   remaps := 0;
@@ -366,7 +460,6 @@ begin
     undefine bank[w].data;
     map_version[w] := 0;
     table_seen[w] := 0;
-    bank_seen[w] := 0;
   end;
   l2_count := 0;
   undefine l2_flight;
@@ -378,6 +471,7 @@ begin
   undefine mmu_held;
   inbound_count := 0;
   undefine inbound;
+  flush_owed := false;
   maint_count := 0;
   undefine maint;
   absent[0] := absent_first;
@@ -418,7 +512,7 @@ ruleset e: entry_t do
   begin
     l2_flight[l2_count].generation := generation;
     l2_flight[l2_count].entry := e;
-    l2_flight[l2_count].life := life;
+    l2_flight[l2_count].life := core_resets;
     l2_flight[l2_count].word := entries[e].word;
     l2_flight[l2_count].version := map_version[entries[e].word];
     l2_flight[l2_count].absent := false;
@@ -434,7 +528,7 @@ ruleset e: entry_t do
   begin
     l2_flight[l2_count].generation := generation;
     l2_flight[l2_count].entry := e;
-    l2_flight[l2_count].life := life;
+    l2_flight[l2_count].life := core_resets;
     l2_flight[l2_count].word := entries[e].word;
     l2_flight[l2_count].version := map_version[entries[e].word];
     l2_flight[l2_count].absent := false;
@@ -446,10 +540,11 @@ ruleset e: entry_t do
     entries[e].state = FAULT & entries[e].record_owed & fault_count < LINK_DEPTH
   ==>
   begin
-    fault_queue[fault_count].generation := generation;
+    fault_queue[fault_count].generation := link_generation;
     fault_queue[fault_count].entry := e;
-    fault_queue[fault_count].life := life;
+    fault_queue[fault_count].resets := core_resets + mmu_resets;
     fault_queue[fault_count].word := entries[e].word;
+    fault_queue[fault_count].version := entries[e].data;
     fault_count := fault_count + 1;
     entries[e].record_owed := false;
   end;
@@ -466,31 +561,43 @@ endruleset;
 
 ruleset i: 0..L2_DEPTH-1 do
   rule "take fill"
-    i < fill_count
-    & (fill_flight[i].generation != generation | fill_flight[i].absent | maint_count < MAINT_DEPTH)
+    i < fill_count & (!fill_installs(fill_flight[i]) | maint_count < MAINT_DEPTH)
   ==>
   var m: l2_message_r;
   var e: entry_t;
   begin
     m := fill_flight[i];
     remove_fill(i);
-    if m.generation = generation then
-      e := m.entry;
-      assert entries[e].state = PENDING & entries[e].outstanding "fill for an entry with no request outstanding";
-      assert m.life = life "fill from before a core reset taken as current";
-      assert m.word = entries[e].word "fill taken by an entry of another word";
-      entries[e].outstanding := false;
-      if entries[e].stale then
-        entries[e].stale := false;
-        entries[e].request_owed := true;
-      elsif m.absent then
+    e := m.entry;
+
+    -- old rule: the generation bit alone
+    if !RESET_HOLDS_ENTRY & m.generation != generation then
+      return;
+    end;
+
+    assert entries[e].outstanding "fill for an entry with no request outstanding";
+    entries[e].outstanding := false;
+
+    -- drop the fill of an entry emptied by a core reset
+    if entries[e].state != PENDING then
+      return;
+    end;
+
+    assert m.generation = generation & m.life = core_resets "fill from before a core reset taken as current";
+    assert m.word = entries[e].word "fill taken by an entry of another word";
+    if entries[e].stale then
+      entries[e].stale := false;
+      entries[e].request_owed := true;
+    else
+      assert m.version >= table_seen[m.word] "stale fill taken after its invalidate";
+      if m.absent then
         entries[e].state := FAULT;
+        entries[e].data := m.version;
         entries[e].record_owed := true;
       else
-        assert m.version >= table_seen[m.word] "stale fill installed after its invalidate";
         entries[e].state := FILLED;
         entries[e].data := m.version;
-        push_maint(MAINT_FILL, m.word, m.version, 0);
+        push_maint(MAINT_FILL, m.word, m.version);
       end;
     end;
   end;
@@ -541,9 +648,9 @@ ruleset i: 0..LINK_DEPTH-1; refuse: boolean do
     inbound[inbound_count].generation := r.generation;
     inbound[inbound_count].entry := r.entry;
     inbound[inbound_count].refuse := refuse;
-    inbound[inbound_count].life := r.life;
+    inbound[inbound_count].resets := r.resets;
     inbound[inbound_count].word := r.word;
-    inbound[inbound_count].version := 0;
+    inbound[inbound_count].version := r.version;
     inbound_count := inbound_count + 1;
   end;
 endruleset;
@@ -555,14 +662,7 @@ ruleset w: word_t do
   begin
     remaps := remaps + 1;
     map_version[w] := map_version[w] + 1;
-    inbound[inbound_count].kind := INVAL_WORD;
-    inbound[inbound_count].generation := generation;
-    inbound[inbound_count].entry := 0;
-    inbound[inbound_count].refuse := false;
-    inbound[inbound_count].life := life;
-    inbound[inbound_count].word := w;
-    inbound[inbound_count].version := map_version[w];
-    inbound_count := inbound_count + 1;
+    push_inbound_invalidate(INVAL_WORD, w);
   end;
 endruleset;
 
@@ -574,20 +674,13 @@ begin
   for w: word_t do
     map_version[w] := map_version[w] + 1;
   end;
-  inbound[inbound_count].kind := INVAL_ALL;
-  inbound[inbound_count].generation := generation;
-  inbound[inbound_count].entry := 0;
-  inbound[inbound_count].refuse := false;
-  inbound[inbound_count].life := life;
-  inbound[inbound_count].word := 0;
-  inbound[inbound_count].version := map_version[0];
-  inbound_count := inbound_count + 1;
+  push_inbound_invalidate(INVAL_ALL, 0);
 end;
 
 -- Miss table takes the MMU packets in order
 
 rule "take reply"
-  inbound_count > 0 & inbound[0].kind = REPLY
+  inbound_count > 0 & inbound[0].kind = REPLY & !flush_owed
 ==>
 var p: inbound_r;
 var e: entry_t;
@@ -595,21 +688,24 @@ begin
   p := inbound[0];
   pop_inbound();
   e := p.entry;
-  if p.generation = generation & entries[e].state = FAULT & !entries[e].record_owed then
-    assert p.life = life "reply from before a core reset taken as current";
+  if p.generation = link_generation & entries[e].state = FAULT & !entries[e].record_owed then
+    assert p.resets = core_resets + mmu_resets "reply from before a reset taken as current";
     assert p.word = entries[e].word "reply taken by an entry of another word";
-    if p.refuse then
+    if entries[e].stale then
+      fetch_again(e);
+    elsif p.refuse then
+      assert p.version >= table_seen[p.word] "error reply for a word older than an accepted invalidate";
       entries[e].state := ERR;
       entries[e].refused := true;
+      undefine entries[e].data;
     else
-      entries[e].state := PENDING;
-      entries[e].request_owed := true;
+      fetch_again(e);
     end;
   end;
 end;
 
 rule "take word invalidate"
-  inbound_count > 0 & inbound[0].kind = INVAL_WORD & maint_count < MAINT_DEPTH
+  inbound_count > 0 & inbound[0].kind = INVAL_WORD & !flush_owed & maint_count < MAINT_DEPTH
 ==>
 var p: inbound_r;
 begin
@@ -623,11 +719,11 @@ begin
       end;
     end;
   end;
-  push_maint(MAINT_INVAL_WORD, p.word, 0, p.version);
+  push_maint(MAINT_INVAL_WORD, p.word, 0);
 end;
 
 rule "take invalidate all"
-  inbound_count > 0 & inbound[0].kind = INVAL_ALL & maint_count < MAINT_DEPTH
+  inbound_count > 0 & inbound[0].kind = INVAL_ALL & !flush_owed & maint_count < MAINT_DEPTH
 ==>
 var p: inbound_r;
 begin
@@ -636,12 +732,20 @@ begin
   for w: word_t do
     table_seen[w] := p.version;
   end;
-  for e: entry_t do
-    if entries[e].state != FREE then
-      invalidate_entry(e);
-    end;
+  invalidate_every_entry();
+  push_maint(MAINT_INVAL_ALL, 0, 0);
+end;
+
+rule "invalidate all after MMU reset"
+  flush_owed & maint_count < MAINT_DEPTH
+==>
+begin
+  flush_owed := false;
+  for w: word_t do
+    table_seen[w] := map_version[w];
   end;
-  push_maint(MAINT_INVAL_ALL, 0, 0, p.version);
+  invalidate_every_entry();
+  push_maint(MAINT_INVAL_ALL, 0, 0);
 end;
 
 -- Banks
@@ -660,12 +764,10 @@ begin
   case MAINT_INVAL_WORD:
     bank[m.word].valid := false;
     undefine bank[m.word].data;
-    bank_seen[m.word] := m.version;
   case MAINT_INVAL_ALL:
     for w: word_t do
       bank[w].valid := false;
       undefine bank[w].data;
-      bank_seen[w] := m.version;
     end;
   end;
 end;
@@ -683,14 +785,17 @@ endruleset;
 -- Resets
 
 rule "core reset alone"
-  core_resets < MAX_CORE_RESETS & (!RESET_NEEDS_DRAIN | !old_in_flight())
+  core_resets < MAX_CORE_RESETS & !link_would_wrap()
 ==>
+var held: boolean;
 begin
   core_resets := core_resets + 1;
-  life := life + 1;
   generation := !generation;
+  link_generation := next_link();
   for e: entry_t do
+    held := RESET_HOLDS_ENTRY & entries[e].outstanding;
     clear_entry(e);
+    entries[e].outstanding := held;
   end;
   for l: load_t do
     if loads[l].state != DONE then
@@ -703,25 +808,39 @@ begin
   end;
   maint_count := 0;
   undefine maint;
+  flush_owed := false;
   empty_link_queues();
 end;
 
-rule "MMU reset alone"
-  mmu_resets < MAX_MMU_RESETS
-==>
-begin
-  mmu_resets := mmu_resets + 1;
-  mmu_count := 0;
-  undefine mmu_held;
-  empty_link_queues();
-  for e: entry_t do
-    if entries[e].state = FAULT then
-      entries[e].state := ERR;
-      entries[e].record_owed := false;
-      entries[e].refused := true;
+ruleset keep_records: boolean do
+  rule "MMU reset alone"
+    mmu_resets < MAX_MMU_RESETS & (mmu_count > 0 | keep_records)
+    & !(MMU_RESET_STEPS_LINK & keep_records & link_would_wrap())
+  ==>
+  begin
+    mmu_resets := mmu_resets + 1;
+    if MMU_RESET_STEPS_LINK then
+      link_generation := next_link();
+    end;
+    if !keep_records then
+      mmu_count := 0;
+      undefine mmu_held;
+    end;
+    empty_link_queues();
+    for e: entry_t do
+      if entries[e].state = FAULT then
+        entries[e].state := ERR;
+        entries[e].record_owed := false;
+        entries[e].stale := false;
+        entries[e].refused := true;
+        undefine entries[e].data;
+      end;
+    end;
+    if MMU_RESET_INVALIDATES_ALL then
+      flush_owed := true;
     end;
   end;
-end;
+endruleset;
 
 rule "finished"
   forall l: load_t do loads[l].state = DONE endforall
@@ -737,8 +856,13 @@ invariant "one entry per word"
   endforall endforall;
 
 invariant "one L2 request per entry in flight"
-  RESEND_AFTER_STALE_FILL -> forall e: entry_t do
+  (RESET_HOLDS_ENTRY & RESEND_AFTER_STALE_FILL) -> forall e: entry_t do
     requests_in_flight(e) <= 1
+  endforall;
+
+invariant "an entry is outstanding while its request is in flight"
+  (RESET_HOLDS_ENTRY & RESEND_AFTER_STALE_FILL) -> forall e: entry_t do
+    entries[e].outstanding = (requests_in_flight(e) > 0)
   endforall;
 
 invariant "waiters wait on a live entry"
