@@ -215,9 +215,12 @@ five cases, and each held against the text as it stood. The first had already
 been fixed by finding 13 in the RTL and the interface specification, although
 the plan's own text still allowed it. The other four changed the invalidate,
 reset and link rules of the interface specification. Those rules were decided
-after the protocol models were checked and are not in the models. In sign-off
-the five runs below are made as one, ``test=second_review``. They are listed
-without a result until sign-off has run them on the committed RTL.
+after the protocol models were first checked. The message model now checks all
+of them but the tickets held across a core reset, which neither model holds.
+Under each earlier rule it prints a counterexample of the hazard that the
+finding describes. In sign-off the five runs below are made as one,
+``test=second_review``. They are listed without a result until sign-off has
+run them on the committed RTL.
 
 .. list-table::
    :header-rows: 1

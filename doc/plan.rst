@@ -87,13 +87,13 @@ models give their sizes, the rules that their counterexamples fixed, and what
 each model leaves out.
 
 The second review of the plan changed four of these rules after the models
-were checked: the invalidate of an entry that waits on the MMU, the
+were first checked: the invalidate of an entry that waits on the MMU, the
 invalidate-all at an MMU reset alone, the 8-bit link generation on the MMU link,
-and the tickets and entries held across a core reset alone. The models still
-check the earlier rules (an invalidate leaves an entry that waits on the MMU
-as it is, and every response must arrive before a second core reset alone).
-The new rules have not been model-checked. The design review gives what covers
-each of them.
+and the tickets and entries held across a core reset alone. The message model
+has since been updated and checks the new rules, with the link generation
+counted modulo 2. The tickets held across a core reset are in neither model,
+because the message model has no L1 and the pipeline model no resets. The
+design review gives what covers each rule.
 
 Pipeline
 --------
