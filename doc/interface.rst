@@ -595,7 +595,7 @@ holds the word, the outcome depends on what the entry is doing when the miss
 table accepts the invalidate. The entry always keeps its waiting lanes, and it
 never has more than one fetch outstanding. A fetch counts as outstanding from
 the first cycle in which it is offered on the port (``l2req_valid`` high),
-because an offered fetch is never withdrawn.
+because an offered fetch is withdrawn only by a reset (see Resets).
 
 .. list-table::
    :header-rows: 1
