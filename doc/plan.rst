@@ -628,7 +628,7 @@ M7.
      - 24 in 90 tracks, 26.7%
    * - M5
      - vertical
-     - 0.12 um
+     - 0.12 um over the SRAMs, 0.312 um over the two register files
      - 2.4 um over the SRAMs, 1.2 um over the two register files
      - not limited
 
@@ -725,7 +725,18 @@ east end, came next with 2.98% on VDD; no cell's drop passed 2.33% on VDD or
 2.59% on VSS. The register files are 8.36 um wide, so the M5 straps
 at a 2.4 um pitch met their M4 supply pins only three times for each rail.
 Their straps are therefore at half that pitch since release-2, and release-3
-measured 3.11% on VDD (still at the status table, open) and 2.88% on VSS.
+measured 3.11% on VDD (still at the status table) and 2.88% on VSS.
+
+Most of what remained lay in the cuts between the register file and the M6
+mesh. With 0.12 um straps each crossing with an M4 supply pin or an M6 strap
+held two cuts, and the router's own drop analysis of the floorplan, with the
+status table as the only load, put 6.0 mV between its pins and the M7 straps.
+At 0.312 um each crossing holds five cuts and that figure is 3.9 mV. The
+sign-off drop check on that layout (ir-1) read 2.98% on VDD, at the status
+table, and 2.77% on VSS. Extra M6 straps over the register files gave 3.1 mV
+in the same analysis (with 0.216 um M5 straps), but a macro grid's own M6
+straps cut the mesh at the macro's edge, and the via stacks at the cut ends
+broke a router rule.
 
 Clock trees
 -----------

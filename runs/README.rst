@@ -250,6 +250,26 @@ measured before routing, so those columns stay empty until the first routed run.
      - 0
      - 213,082
      -
+   * - release-4
+     - 159c059
+     - routed from a clean checkout of f4b6840 by ``make signoff``; the same netlist and DEF as release-3
+     - +23.8
+     - 0
+     - +10.9
+     -
+     - 0
+     - 213,082
+     -
+   * - ir-1
+     - 159c059
+     - routed, with the register files' M5 straps 0.312 um wide
+     - -2.0
+     - -2
+     - +4.7
+     -
+     - 0
+     - 215,660
+     -
 
 Routed rows give the flow's own timing after extraction at the slow corner,
 and hold at the worse of the slow and fast corners; overflow is global
@@ -1078,3 +1098,76 @@ condition under which the mutant and the design differ, so no bench case can
 kill it, and none is written. The script failed as it must on a copy whose
 fill no longer clears ``outstanding``: the base case found a counterexample
 (``DONE (FAIL, rc=2)``).
+
+Register file straps
+--------------------
+
+release-3 left one open item: the status table's supply pins at 3.11% of
+static drop on VDD, where the cells beside it read 2.22%. The router's own
+drop analysis of the floorplan (sources on every M7 strap, the status table
+the only load at 6.8 mW) put 6.0 mV between its pins and the M7 straps, close
+to the 6.2 mV that sign-off shows between the macro and its neighbours. Most
+of it lies in the cuts: with 0.12 um M5 straps each crossing with an M4
+supply pin or an M6 strap held two cuts, and each M6 strap feeds the macro
+from the one or two M7 straps that cross it. The same analysis gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register file grid
+     - V4 and V5 cuts (VDD, status table)
+     - Drop, pins to M7 (mV)
+   * - M5 0.12 um (release-3)
+     - 216, 60
+     - 6.0
+   * - M5 0.216 um
+     - 216, 120
+     - 4.3
+   * - M5 0.312 um
+     - 540, 150
+     - 3.9
+   * - M5 0.216 um and M6 straps of its own between the mesh's
+     - 216, 540
+     - 3.1
+
+The last was routed once and left 12 router markers (Rect Only on M6, VSS).
+A macro grid with M6 straps of its own cuts the mesh's M6 straps at its
+edge, and the via stack at each cut end stands 14 nm past the strap. The
+0.312 um straps leave the mesh whole and were kept (ir-1, the flow to GDS on
+4 and again on 8 threads, with identical netlists and DEFs).
+
+ir-1 routed with no router marker. The flow's own final timing reads -2.0 ps
+of setup at SS, on ``l2fill_valid`` into the miss table's fill buffer behind
+three input hold buffers, and +4.7 ps of hold. ``signoff run --only
+slack,ir`` on ir-1 (build/signoff/ir1) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-3 and release-4
+     - ir-1
+   * - Setup, func, SS (ps)
+     - +26.9
+     - +8.1 (``l2fill_valid`` to ``u_miss_table.fill_absent[1]``)
+   * - Setup, func, TT and FF (ps)
+     - +134.9, +187.2
+     - +123.2, +183.2
+   * - Hold, SS, TT and FF (ps)
+     - +21.9, +16.3, +10.3
+     - +24.5, +18.4, +10.3
+   * - Static drop, VDD and VSS
+     - 3.11%, 2.88%
+     - 2.98%, 2.77%
+   * - Status table's pins, VDD (V)
+     - 0.67826
+     - 0.67915
+   * - Cells beside it, VDD (V)
+     - 0.68446
+     - 0.68370
+
+Slack passed 36 of 36 items. The drop check printed ``fail pending/*:
+nothing fails under the pending row srlu:ir: remove the row``, which is its
+pass with the row still listed, so the row is removed. The other checks were
+not run on ir-1, and its setup margin is a third of release-3's, so the
+change is judged by the next whole run.

@@ -44,14 +44,15 @@ add_pdn_connect -grid mesh -layers {M6 M7} -max_rows 1 -max_columns 4 -cut_pitch
 
 # Register file grid
 # The two 64 x 64 register files draw the most current for their footprint
-# (8.36 x 28 um, with a read and a write clock), and on release-2 their
-# supply pins were the only nodes over 3% of static drop, 1 point above the
-# cells beside them. Their M5 straps stand at half the pitch of the other
-# macros', which halves the run along each M4 supply pin to a strap and
-# doubles the cuts up to M6.
+# (8.36 x 28 um, with a read and a write clock), and their supply pins were
+# the only nodes over 3% of static drop, 0.9 points above the cells beside
+# them. Their M5 straps stand at half the other macros' pitch and are
+# 0.312 um wide, so each crossing with an M4 supply pin or an M6 strap holds
+# five cuts in place of two. M6 straps of their own would cut the mesh at
+# the macro's edge, so the mesh is left as it is.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
     -orient {R0 R180 MX MY} -halo {1.0 0.54 1.0 0.54}
-add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 0.6
+add_pdn_stripe -grid regfiles -layer M5 -width 0.312 -spacing 0.288 -pitch 1.2 -offset 0.6
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
 
