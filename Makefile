@@ -36,6 +36,7 @@ help:
 	@echo "make equivalence     the synthesized netlist proved equal to the RTL"
 	@echo "make layout-final    the flow to the routed database, DEF, netlist and GDS"
 	@echo "make layout-reports  clock tree, grid tracks, floorplan, SLVT share and picture of the final layout"
+	@echo "make handoff         the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
 	@echo "make scan-chains     the chain report on the final database"
 	@echo "make scan-shift      the shift simulation through every chain of the final netlist"
 	@echo "make x-check         the four-state reset check on the RTL"

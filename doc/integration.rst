@@ -12,8 +12,13 @@ the synthesis of the RTL as committed, and it is fixed at RTL freeze.
 Views
 -----
 
-The views are built by make from a clean checkout, and none of them is kept in
-the repository. They are not built yet, because no routed layout exists.
+The views are built by ``make handoff`` into ``build/handoff/``, from the
+routed layout that ``make layout-final`` leaves, and none of them is kept in
+the repository. The timing models cover the ``func`` mode. They are written
+without the input driving cells of the block's constraints, so that your own
+drivers are counted once, and they leave out the block's path exceptions, so
+an arc can be tighter than the block's own timing. Both corners use the one
+extraction of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +34,8 @@ the repository. They are not built yet, because no routed layout exists.
      - Abstract for placement and routing at the shader core, with pins,
        supply straps and obstructions on M1 to M7
    * - Liberty
-     - Timing model of the block, one file for each corner (slow and fast)
+     - Timing model of the block, one file for each corner (``srlu_slow.lib``
+       and ``srlu_fast.lib``)
    * - Netlist
      - Verilog netlist of the final layout, for gate-level simulation and
        equivalence

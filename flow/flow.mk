@@ -159,3 +159,28 @@ layout-image:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(abspath $(TECH_DIR))/asap7_tech_7m.lef LAYOUT_RESOLUTION=0.8 \
 	LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/3_place.def LAYOUT_IMAGE=$(abspath $(LAYOUT_DIR))/srlu_placed_small.png \
 	openroad -exit -no_init scripts/layout_image.tcl
+
+# Hand-off views
+# Each corner's timing model comes from a session of its own, since with
+# several corners loaded a model can take delays from the wrong one. Both
+# use the one extraction that the final stage made.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEW = VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SDC=$(LAYOUT_SDC) VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	VIEW_RC=$(abspath $(TECH_DIR))/setRC.tcl VIEW_OUT=$(HANDOFF_DIR) taskset -c $(LAYOUT_CPUS) \
+	$(OPENROAD_EXE) -exit -no_init scripts/handoff_views.tcl
+
+.PHONY: handoff
+handoff: layout-final
+	@echo "Writing the hand-off views into $(HANDOFF_DIR)"
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/srlu.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/srlu.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/srlu.spef
+	cp constraints/srlu_func.sdc constraints/srlu_shift.sdc $(HANDOFF_DIR)/
+	set -o pipefail; VIEW_CORNER=slow VIEW_LIBS="$(strip $(LAYOUT_LIBS))" $(HANDOFF_VIEW) | tee $(HANDOFF_DIR)/views_slow.log | grep "^handoff"
+	set -o pipefail; VIEW_CORNER=fast VIEW_LIBS="$(strip $(LAYOUT_FAST_LIBS))" $(HANDOFF_VIEW) | tee $(HANDOFF_DIR)/views_fast.log | grep "^handoff"
+	@for view in srlu.gds srlu.lef srlu_slow.lib srlu_fast.lib srlu.v srlu.spef srlu_func.sdc srlu_shift.sdc; do \
+	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: FAIL $$view is missing"; exit 1; }; \
+	done
+	@echo "handoff: every view is in $(HANDOFF_DIR)"

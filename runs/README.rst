@@ -1066,6 +1066,9 @@ measure was run once on a bad input and failed there:
      - a copy of the miss table whose fill no longer clears ``outstanding``
      - ``DONE (FAIL, rc=2)`` with a counterexample, ``prove: miss table
        invariants FAILED``, exit 1
+   * - ``scripts/handoff_views.tcl`` (``make handoff``)
+     - a missing database
+     - ``handoff: FAIL cannot read /nonexistent.odb``, exit 1
    * - ``scripts/feed_points.py``
      - a DEF whose straps are not on M7
      - ``FAIL: no VDD strap on M7 within 8.0 um of the bump at (37.28,
@@ -1171,3 +1174,15 @@ nothing fails under the pending row srlu:ir: remove the row``, which is its
 pass with the row still listed, so the row is removed. The other checks were
 not run on ir-1, and its setup margin is a third of release-3's, so the
 change is judged by the next whole run.
+
+Hand-off views
+--------------
+
+``make handoff`` was run on ir-1's routed layout (the current design). It
+wrote every view in about three minutes: the GDS, netlist and SPEF as the
+final stage left them, both SDC files, a LEF abstract of 5,678 pins (the
+5,676 signal ports and both supplies) with M1 to M7 obstructed over the whole
+block, and a timing model for each corner from a session of its own
+(``srlu_slow.lib``, ``srlu_fast.lib``). The model writer warned that it leaves
+out path exceptions given with -through or -to, so a model arc can be tighter
+than the block's own timing; doc/integration.rst says so.

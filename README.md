@@ -66,6 +66,7 @@ It runs the sign-off checks of the lock, the design description, the bench, cove
 | `make synth` | Synthesis into `build/synth/` |
 | `make layout-ci` | The flow through placement, with its checks and the picture |
 | `make layout-final` | The flow to the routed database, DEF, netlist and GDS |
+| `make handoff` | The hand-off views in `build/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make layout-reports` | Clock report, grid tracks, floorplan and utilization, SLVT share and picture of the final layout |
 | `make scan-chains`, `make scan-shift` | The chain report and the shift simulation through every chain of the final netlist |
 | `make x-check`, `make x-check-netlist` | The four-state reset check on the RTL and on the synthesized netlist |
