@@ -1185,4 +1185,4 @@ final stage left them, both SDC files, a LEF abstract of 5,678 pins (the
 block, and a timing model for each corner from a session of its own
 (``srlu_slow.lib``, ``srlu_fast.lib``). The model writer warned that it leaves
 out path exceptions given with -through or -to, so a model arc can be tighter
-than the block's own timing; doc/integration.rst says so.
+than the block's own timing, as the integration notes say.
