@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 52,000 instances
-cells = 104000
+# Ceiling: twice the planned 134,000 instances
+# The first synthesis corrected the planned size from 52,000: with LOOKUP_SLOTS
+# at 2, its lowest value, the netlist holds 133,524 instances.
+cells = 268000
 
 [limits]
 ir_drop_pct = 3.0
@@ -103,3 +105,8 @@ max = 4
 [[goal]]
 figure = "macro_area_um2"
 min = 18200
+
+# Outline frozen with the RTL: die 574.56 x 164.16 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 94320
