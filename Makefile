@@ -13,7 +13,7 @@ content_stamp = $(shell mkdir -p build/stamps; \
 	if cmp -s $$stamp.new $$stamp; then rm -f $$stamp.new; else mv $$stamp.new $$stamp; fi; \
 	echo $$stamp)
 
-LOOKUP_SLOTS ?= 4
+LOOKUP_SLOTS ?= 2
 SIGNOFF_CONFIG = signoff/srlu.toml
 SIGNOFF_CORES ?= 8
 

@@ -169,7 +169,9 @@ stay open until the first routed run.
 The first synthesis found 124,837 instances and about 19,000 um² of cells,
 against the 52,000 instances and 11,000 um² that the plan had estimated. The
 review had no way to check those estimates. The outline was recomputed from the
-synthesized cells, and the size stands as an open item in the plan.
+synthesized cells. The plan has since set ``LOOKUP_SLOTS`` to 2, the value
+nearest the planned size, and corrected the planned size to about 134,000
+instances at synthesis (Synthesis and size).
 
 Found after the review
 ----------------------

@@ -656,7 +656,7 @@ to the second, so a handshake at edge n followed by one at edge n + 8 is
      - at least 136
 
 A load resolves in one pass when its active lanes touch at most
-``LOOKUP_SLOTS`` distinct map words (4 in this design), each in a different
+``LOOKUP_SLOTS`` distinct map words (2 in this design), each in a different
 bank, all held in the cache, and no fill or invalidate uses those banks at the
 time. The sustained figures also need the L1 to answer within 52 cycles and
 ``wb_ready`` and ``l1req_ready`` to stay high. A load whose lanes touch two

@@ -588,9 +588,9 @@ north, and the mask) take about 83 of them, or 15%.
 
 The bank broadcast at C4 runs east to west on M4 and M6 and is the main
 routing risk, because the grid shares M6. It carries, for each of the
-``LOOKUP_SLOTS`` slots, the 64-bit word and its hit state, about 4 x 67 = 268
+``LOOKUP_SLOTS`` slots, the 64-bit word and its hit state, about 2 x 67 = 134
 wires. Over the macro band M6 has 85 / 0.064 = 1,328 tracks, of which the grid
-leaves about 79%, or 1,050. The broadcast takes about 26% of them. These
+leaves about 79%, or 1,050. The broadcast takes about 13% of them. These
 shares are estimates from these wire counts, and the global router's congestion
 map at the first placement replaces them.
 
@@ -948,19 +948,24 @@ instances with ``LOOKUP_SLOTS`` at 4, and the parameter was to be set within
 2 to 4 to come nearest that size once the first synthesis had counted the
 cells.
 
-The first synthesis, with ``LOOKUP_SLOTS`` at 4, gives 124,837 instances, of
-which 36,497 are registers, and 6.66% SLVT instances. Its Liberty area is
-36,824 um², of which the macros take 17,819 um², which leaves about 19,000 um²
-of cells against the 11,000 um² estimated above. The count at each value of
-the parameter is given in Team tools, under Cell counts by lookup slots. The
-parameter moves the size by 3% at most, because most of the size is in the
-stage registers of the 1,536-bit address path and the 1,024-bit data path.
-Every value is therefore more than twice the planned size and above the
-instance ceiling in the sign-off limits. ``LOOKUP_SLOTS`` stays at 4, and the
-size is an open item.
+The first synthesis gave 133,524 instances at 2, 135,839 at 3 and 137,055 at
+4 (Team tools, Cell counts by lookup slots). Every value is more than twice
+the planned 52,000, because most of the size is in the stage registers of the
+1,536-bit address path and the 1,024-bit data path and in the replay queue's
+two 64-bit order rows for each of its 64 entries. The parameter touches none
+of these: the lookup slots feed only the coalescer, the bank crossbar and lane
+select, so it moves the size by 3% at most. ``LOOKUP_SLOTS`` is therefore 2,
+the value nearest the planned size, and the planned size is corrected to
+about 134,000 instances at synthesis. The sign-off limits carry twice that,
+268,000, as the instance ceiling. This is an RTL change after the freeze, and
+the outline stays frozen: at 2 the synthesis as committed gives 134,829
+instances, 41,263 registers and 38,730 um² of Liberty area, against 136,920
+instances at 4 on the same RTL, so the cells still fill the core at about the
+46% of the frozen outline.
 
-The RTL has grown since then. Its synthesis as committed, at ``LOOKUP_SLOTS``
-4, gives 137,055 instances and 41,486 registers, because the replay queue keeps
-two 64-bit order rows for each entry and registers the park. The outline and
-the chain lengths above rest on that netlist, and they are recomputed once more
-at RTL freeze.
+A warp whose lanes touch three or four map words in different banks now takes
+a second pass through the replay queue. The sustained workload uses warps
+that touch at most two words, in different banks, and keeps its figures. In
+the sign-off function checks of this RTL (slots2-function) it gave 1 warp per
+cycle, 136.5 GB/s, a hit latency of 7 cycles and a return latency of 3, and a
+load over three or four words reached the L1 after 17 cycles, in two passes.

@@ -1,7 +1,7 @@
 // Sparse-residency load unit
 
 module srlu #(
-    parameter LOOKUP_SLOTS = 4
+    parameter LOOKUP_SLOTS = 2
 ) (
     // clocks and resets
     input  wire            core_clk,

@@ -9,8 +9,9 @@ package srlu_model;
   localparam int MISS_ENTRIES = 8;
   localparam int L1_LATENCY_BOUND = 52;
 
-  // Workloads are shaped for the planned slot count, which the bench cannot read from the design.
-  localparam int LOOKUP_SLOTS = 4;
+  // Keep equal to the default of LOOKUP_SLOTS in the RTL. The bench may not override or read the design's
+  // parameters, so the value is repeated here, and the slot case fails when the two differ.
+  localparam int LOOKUP_SLOTS = 2;
 
   // Settling time of a configuration packet, counted from its link handshake
   localparam longint SETTLE_CYCLES = 64;
@@ -165,6 +166,40 @@ package srlu_model;
     function void in_lane_order(word_t words[$]);
       for (int i = 0; i < LANES; i++)
         address[i] = make_address(words[i * words.size() / LANES], 6'($urandom), 16'($urandom));
+    endfunction
+
+    // Count the lookup passes that the load needs with every word cached and no bank busy. Each pass takes, for
+    // each bank, the word of the first active lane still uncovered, and grants up to the given slots in lane order.
+    function int passes(int slots);
+      logic [31:0] uncovered;
+      int first_lane[4];
+      bit granted[4];
+      int ahead;
+      int bank;
+      int count;
+
+      uncovered = mask;
+      count = 0;
+      while (uncovered != 0) begin
+        foreach (first_lane[b]) first_lane[b] = LANES;
+        for (int i = LANES - 1; i >= 0; i--)
+          if (uncovered[i]) first_lane[address[i][23:22]] = i;
+
+        foreach (granted[b]) begin
+          ahead = 0;
+          foreach (first_lane[other])
+            if (first_lane[other] < first_lane[b]) ahead++;
+          granted[b] = first_lane[b] < LANES && ahead < slots;
+        end
+
+        for (int i = 0; i < LANES; i++) begin
+          bank = address[i][23:22];
+          if (uncovered[i] && granted[bank] && word_of(address[i]) == word_of(address[first_lane[bank]]))
+            uncovered[i] = 0;
+        end
+        count++;
+      end
+      return count;
     endfunction
 
     function logic [1535:0] packed_address();

@@ -1590,6 +1590,7 @@ module srlu_tb;
   `include "protocol_cases.svh"
   `include "second_review_cases.svh"
   `include "coverage_cases.svh"
+  `include "slot_cases.svh"
 
   // Sustained hits, which give the throughput figures and the activity for power
   task automatic run_workload();
@@ -1603,9 +1604,10 @@ module srlu_tb;
 
     configure(40'h5c_a000_0000, 1);
 
-    // Pick sixteen words a bank, each in its own set
-    for (int bank = 0; bank < 4; bank++)
-      for (int k = 0; k < 16; k++) begin
+    // Pick sixteen words a bank, each in its own set, with the banks taken in turn so that each warming load
+    // covers words of different banks
+    for (int k = 0; k < 16; k++)
+      for (int bank = 0; bank < 4; bank++) begin
         pool[bank].push_back(fresh_word(bank, k * 13 + 5));
         all_words.push_back(pool[bank][k]);
       end
@@ -1620,8 +1622,15 @@ module srlu_tb;
     measured = 2400;
     $display("workload: %0d loads back to back, L1 latency %0d cycles", measured, l1_latency_min);
     for (int n = 0; n < measured; n++) begin
+      int first_bank;
+      int second_bank;
+
+      // Put each load on two words of two banks drawn at random, so that it resolves in one pass
+      first_bank = $urandom % 4;
+      second_bank = (first_bank + 1 + $urandom % 3) % 4;
       chosen.delete();
-      for (int bank = 0; bank < LOOKUP_SLOTS; bank++) chosen.push_back(pool[bank][$urandom % 16]);
+      chosen.push_back(pool[first_bank][$urandom % 16]);
+      chosen.push_back(pool[second_bank][$urandom % 16]);
       load = load_over(6'(n % 64), chosen, random_mask());
       load.timed = (n >= 200 && n < measured - 200);
       queue_load(load);
@@ -2001,6 +2010,7 @@ module srlu_tb;
       "link_generation": run_link_generation();
       "double_reset": run_double_reset();
       "random": run_random();
+      "slots": run_slots();
       default: fail_now($sformatf("no run named %s", name));
     endcase
   endtask
@@ -2035,7 +2045,7 @@ module srlu_tb;
     // Split the run into parts and run each through one call, since every call of a task is compiled anew
     case (test_name)
       "mmu_reset": parts = '{"mmu_reset", "coverage"};
-      "review": parts = '{"first_review", "protocol"};
+      "review": parts = '{"first_review", "protocol", "slots"};
       "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset"};
       default: parts = '{test_name};
     endcase

@@ -1,5 +1,13 @@
 // Link protocol cases
 
+// A hit over two of four words, one a bank, with the pair of banks moving on with n
+function automatic load_record load_on_pair(logic [5:0] warp, word_t banked[$], int n);
+  word_t pair[$];
+  pair.push_back(banked[n % 4]);
+  pair.push_back(banked[(n + 1 + (n / 4) % 3) % 4]);
+  return load_over(warp, pair, 32'hffff_ffff);
+endfunction
+
 // Send a reply to every entry, which the unit must drop
 task automatic stray_replies(logic [7:0] link_generation, bit error);
   link_packet packet;
@@ -153,8 +161,10 @@ task automatic protocol_table_full();
   drain();
 endtask
 
-// Every ticket held by pairs of one warp, the older parked on a miss and the younger, a hit, waiting behind it.
-// A second pass starts one load later, so that each queue entry holds an older load in one of the passes.
+// Every ticket held by pairs of one warp, the older parked on a miss and the younger, on cached words, waiting behind
+// it. A second round starts one load later, so that each queue entry holds an older load in one of the rounds. The
+// younger is a hit over two words in the first round, and in the second covers all four, so that it also makes a
+// second lookup pass while it waits.
 task automatic protocol_older_in_every_entry();
   word_t hot[$];
   $display("protocol: older parked loads in every queue entry");
@@ -167,7 +177,8 @@ task automatic protocol_older_in_every_entry();
       word_t missing[$];
       missing.push_back(fresh_any());
       queue_load(load_over(6'(pair), missing, 32'hffff_ffff));
-      queue_load(load_over(6'(pair), hot, random_mask()));
+      if (shift == 0) queue_load(load_on_pair(6'(pair), hot, pair));
+      else queue_load(load_over(6'(pair), hot, random_mask()));
     end
     drain();
   end
@@ -287,7 +298,7 @@ task automatic protocol_blocked_warp_throughput();
     set_latencies(8, 8, 4, 10, 4, 10);
     for (int n = 0; n < 300; n++) begin
       load_record load;
-      load = load_over(6'(n % 48), hot, 32'hffff_ffff);
+      load = load_on_pair(6'(n % 48), hot, n);
       stream.push_back(load);
       queue_load(load);
     end
@@ -337,7 +348,7 @@ task automatic protocol_full_table_throughput();
   set_latencies(8, 8, 4, 10, 4, 10);
   for (int n = 0; n < 300; n++) begin
     load_record load;
-    load = load_over(6'(8 + n % 40), hot, 32'hffff_ffff);
+    load = load_on_pair(6'(8 + n % 40), hot, n);
     stream.push_back(load);
     queue_load(load);
   end
