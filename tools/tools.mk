@@ -21,7 +21,7 @@ tools-present:
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
 # Synthesis
-LOOKUP_SLOTS ?= 4
+LOOKUP_SLOTS ?= 2
 SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 8
 SYNTH_CPUS ?= 0-7
