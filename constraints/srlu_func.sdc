@@ -41,22 +41,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set mmu_outside [at_mean_arrival mmu_clk]
 
-# Input hold margin in the layout flow
-# The layout flow may export INPUT_HOLD_MARGIN_PS, which moves the inputs' earliest arrival that much earlier, so
-# that its hold repair leaves the input paths that margin more than the rest: their hold falls further from global
-# routing to extraction than that of paths between registers. Sign-off reads this file without it, so the inputs'
-# earliest arrival is then the mean clock arrival itself.
-set ::input_min_delay 0
-if {[info exists ::env(INPUT_HOLD_MARGIN_PS)]} {
-    set ::input_min_delay [expr {-$::env(INPUT_HOLD_MARGIN_PS)}]
-}
-
+# Each interface's budget, on its inputs and outputs alike
+# The earliest arrival of an input and the hold of an output are the mean clock arrival itself.
 proc set_port_budget {outside budget patterns} {
     set inputs [get_ports -quiet -filter "direction == input" $patterns]
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
     if {[llength $inputs]} {
         set_input_delay {*}$outside -max $budget $inputs
-        set_input_delay {*}$outside -min $::input_min_delay $inputs
+        set_input_delay {*}$outside -min 0 $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$outside -max $budget $outputs

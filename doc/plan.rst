@@ -920,13 +920,31 @@ placement gets a buffer of its own at detailed placement, and every port's own
 net is then kept from timing repair, which otherwise folds a port buffer into
 the gate behind it. Repair still sizes the buffers and works beyond them.
 
-The constraints move the inputs' earliest arrival 20 ps before the mean clock
-arrival in the layout flow only (``INPUT_HOLD_MARGIN_PS``), so that hold repair
-leaves the input paths that much more than ``HOLD_SLACK_MARGIN``. From global
-routing to extraction their fast-corner hold fell by about 15 ps on outgate-3,
-where the paths between registers kept their margin, because an input's path
-is a port buffer and a wire to a register whose clock comes late through a gate
-copy. The final timing is read again without the margin, as sign-off reads it.
+Hold repair keeps 20 ps of slack at data endpoints (``HOLD_SLACK_MARGIN``)
+and 6 ps at the scan hops (``SCAN_HOLD_SLACK_MARGIN``), and the inputs keep no
+margin of their own. The flow once moved the inputs' earliest arrival 20 ps
+before the mean clock arrival, on top of 15 ps for every endpoint, because
+their hold had fallen by about 15 ps from global routing to extraction on
+outgate-3. Most of that fall was the reference register: the port budgets
+count from a register at the mean clock arrival, which the constraints pick
+when they are read with the tree built, and on ir-1 the register picked after
+the tree stood 9.5 ps before the mean at the fast corner once global routing
+had priced the clock wires by layer. So the flow now reads the constraints
+again before each timing repair (after the tree and after global routing)
+and before its final report, and picks the reference register anew from the
+parasitics of that step, as sign-off picks it from its own extraction. With
+that, the 7,787 input-port endpoints moved by a median of -0.5 ps from global
+routing to extraction, but fell by more than 14.6 ps at 1% of them and by up
+to 33.5 ps behind ``l1ret_data`` (slots2-2, at 15 ps), so data endpoints keep
+20 ps.
+
+The scan hops are short local wires, and their extracted hold lay a median
+of 0.2 ps from the placement estimate and less than 5 ps below it at 99% of
+them (slots2-1). At 15 ps, 25,347 of the 41,263 hops carried 27,758 hold
+cells although only 2,448 missed hold before repair; at 6 ps, 11,242 hops
+carry 13,627 (slots2-2), and the closest hop kept 5.65 ps after extraction.
+Hold repair therefore runs first with the hops taken out of its hold checks,
+and then on the hops alone at their own margin.
 
 Signals are routed on M2 to M7. M1 carries only the cells' pins and the
 followpin rails. Clock nets are routed on M4 and above, near the M5 that their

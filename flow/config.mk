@@ -14,11 +14,6 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/srlu_func.sdc
 
 # Leave scan_en free in the constraints, so that repair also sees the shift paths
 export SCAN_ENABLE_FREE = 1
-# Input paths keep 20 ps of hold beyond HOLD_SLACK_MARGIN in the repairs: from
-# global routing to extraction their fast-corner hold fell by about 15 ps
-# (outgate-3 against its global routing), more than that of paths between
-# registers; doc/plan.rst, Layout flow, gives the reason.
-export INPUT_HOLD_MARGIN_PS = 20
 
 # Seven-layer technology
 # The platform assigns these without ?=, so they must be overrides to win.
@@ -85,10 +80,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 
-# Keep 15 ps of hold slack in the repairs
-# Detailed routing took 9.5 to 11 ps of hold slack from the fast-corner
-# input paths behind l1ret_data, which a margin of 10 ps left failing.
-export HOLD_SLACK_MARGIN = 15
+# Keep 20 ps of hold slack in the repairs, and 6 ps at the scan hops
+# From global routing to extraction the fast-corner hold of the 7,787
+# input-port endpoints moved by a median of -0.5 ps, but fell by more than
+# 14.6 ps at 1% of them and by up to 33.5 ps behind l1ret_data (slots2-2,
+# 15 ps margin); paths between registers are rarely that short. The scan
+# hops' extracted hold lay less than 5 ps below the placement estimate at
+# 99% of them (slots2-1), so they keep a margin of their own;
+# scan_hold_repair.tcl gives the figures.
+export HOLD_SLACK_MARGIN = 20
+export SCAN_HOLD_SLACK_MARGIN = 6
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl

@@ -122,10 +122,11 @@ repair_clock_nets
 detailed_placement
 
 # Read the constraints again with the tree built
-# Port delays then count from the mean arrival of the built tree.
+# Port delays then count from the mean arrival of the built tree, measured
+# with the parasitics of the tree as it now stands.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(CLOCK_SDC)
-estimate_parasitics -placement
 
 proc report_slack {label} {
     foreach corner {slow fast} {
@@ -135,6 +136,38 @@ proc report_slack {label} {
 }
 
 report_slack "before repair"
+
+# Count the hold misses before repair by kind
+# A miss at a scan input is a hop between neighbours in a chain; one at a
+# data input is a functional path; the rest are memory and clock gate pins.
+# Repair works on every endpoint below HOLD_SLACK_MARGIN, so those are
+# counted too.
+set hold_report $::env(REPORTS_DIR)/4_cts_hold_misses.rpt
+report_checks -path_delay min -corner fast -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000000 \
+    -endpoint_path_count 1 -format end > $hold_report
+foreach kind {SI D other} {
+    set below_zero($kind) 0
+    set below_margin($kind) 0
+}
+set channel [open $hold_report]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+        continue
+    }
+    set kind [lindex [split $pin /] end]
+    if {$kind ni {SI D}} {
+        set kind other
+    }
+    incr below_margin($kind)
+    if {$slack < 0} {
+        incr below_zero($kind)
+    }
+}
+close $channel
+foreach {label limit} [list "below 0" below_zero "below the margin of $::env(HOLD_SLACK_MARGIN) ps" below_margin] {
+    puts [format "clock repair: hold misses %s at the fast corner before repair: %d scan inputs, %d data inputs, %d other" \
+        $label [set ${limit}(SI)] [set ${limit}(D)] [set ${limit}(other)]]
+}
 
 # Free the delay cells for hold repair
 # The platform bars every xp cell, the HB delay cells among them. Most hold
@@ -151,9 +184,12 @@ puts "clock repair: [llength [get_nets -quiet scan_out_*]] scan_out gate nets ke
 
 # Repair setup and hold with propagated clocks
 # The trunks of the enable trees cross much of the block, so long nets are
-# buffered for slew and load before timing repair.
+# buffered for slew and load before timing repair. The scan hops are left
+# out of this hold repair and padded afterwards to a margin of their own
+# (scan_hold_repair.tcl).
+source [file join [file dirname [info script]] scan_hold_repair.tcl]
 repair_design_helper
-repair_timing_helper
+scan_hold_repair repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,15 +5,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# Read the constraints again as sign-off reads them
-# The flow's own input hold margin (INPUT_HOLD_MARGIN_PS in the constraints)
-# served the repairs; the final figures are taken without it.
-if {[info exists ::env(INPUT_HOLD_MARGIN_PS)]} {
-    puts "final: constraints read again without the flow's input hold margin of $::env(INPUT_HOLD_MARGIN_PS) ps"
-    unset ::env(INPUT_HOLD_MARGIN_PS)
-    set ::clock_tree_built 1
-    source $::env(CLOCK_SDC)
-}
+# Read the constraints again with the extracted parasitics
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked anew from this extraction, as sign-off picks it from its own.
+set ::clock_tree_built 1
+source $::env(CLOCK_SDC)
 
 # Report functional timing with the enable held low
 set_case_analysis 0 [get_ports scan_en]
