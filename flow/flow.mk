@@ -128,6 +128,10 @@ LAYOUT_FAST_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPL
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_FF_nldm_*.lib*))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64, \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+LAYOUT_TYPICAL_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*))) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64, \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 CLOCK_REPORT = REPORT_DB=$(LAYOUT_RESULTS)/6_final.odb REPORT_SDC=$(LAYOUT_SDC) REPORT_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	REPORT_RC=$(abspath $(TECH_DIR))/setRC.tcl taskset -c $(LAYOUT_CPUS) $(OPENROAD_EXE) -exit -no_init scripts/clock_report.tcl
 
@@ -178,9 +182,11 @@ handoff: layout-final
 	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/srlu.v
 	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/srlu.spef
 	cp constraints/srlu_func.sdc constraints/srlu_shift.sdc $(HANDOFF_DIR)/
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/srlu_scan_chains.txt
 	set -o pipefail; VIEW_CORNER=slow VIEW_LIBS="$(strip $(LAYOUT_LIBS))" $(HANDOFF_VIEW) | tee $(HANDOFF_DIR)/views_slow.log | grep "^handoff"
+	set -o pipefail; VIEW_CORNER=typical VIEW_LIBS="$(strip $(LAYOUT_TYPICAL_LIBS))" $(HANDOFF_VIEW) | tee $(HANDOFF_DIR)/views_typical.log | grep "^handoff"
 	set -o pipefail; VIEW_CORNER=fast VIEW_LIBS="$(strip $(LAYOUT_FAST_LIBS))" $(HANDOFF_VIEW) | tee $(HANDOFF_DIR)/views_fast.log | grep "^handoff"
-	@for view in srlu.gds srlu.lef srlu_slow.lib srlu_fast.lib srlu.v srlu.spef srlu_func.sdc srlu_shift.sdc; do \
+	@for view in srlu.gds srlu.lef srlu_slow.lib srlu_typical.lib srlu_fast.lib srlu.v srlu.spef srlu_func.sdc srlu_shift.sdc srlu_scan_chains.txt; do \
 	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: FAIL $$view is missing"; exit 1; }; \
 	done
 	@echo "handoff: every view is in $(HANDOFF_DIR)"
