@@ -738,6 +738,15 @@ in the same analysis (with 0.216 um M5 straps), but a macro grid's own M6
 straps cut the mesh at the macro's edge, and the via stacks at the cut ends
 broke a router rule.
 
+The register files' M5 straps are now 0.408 um wide at a 1.08 um pitch, which
+puts 882 V4 and 245 V5 cuts under the status table's VDD straps and takes the
+same analysis to 3.1 mV. With them the drop check read 2.81% on VDD and 2.74%
+on VSS (slots2-3), both at the status table's supply pins, against 2.91% and
+2.69% with the 0.312 um straps on the same RTL (slots2-1). That leaves each
+rail at least 0.19 points below the limit, so a new placement does not take
+the centre gap over it, and the grid's track shares stay at 22.1% on M6 and
+24.4% on M7.
+
 Clock trees
 -----------
 

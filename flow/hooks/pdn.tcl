@@ -46,13 +46,17 @@ add_pdn_connect -grid mesh -layers {M6 M7} -max_rows 1 -max_columns 4 -cut_pitch
 # The two 64 x 64 register files draw the most current for their footprint
 # (8.36 x 28 um, with a read and a write clock), and their supply pins were
 # the only nodes over 3% of static drop, 0.9 points above the cells beside
-# them. Their M5 straps stand at half the other macros' pitch and are
-# 0.312 um wide, so each crossing with an M4 supply pin or an M6 strap holds
-# five cuts in place of two. M6 straps of their own would cut the mesh at
-# the macro's edge, so the mesh is left as it is.
+# them. Their M5 straps are 0.408 um wide at a pitch of 1.08 um, which puts
+# 882 V4 cuts under the status table's VDD straps where 0.312 um at 1.2 um
+# put 540, and 245 V5 cuts where it put 150. With the status table alone
+# drawing its 6.8 mW on the floorplan's grid, its own drop was 6.0 mV with
+# straps of 0.12 um at 2.4 um, 3.9 mV with 0.312 um at 1.2 um (ir-1) and
+# 3.1 mV with these; 0.504 um at 1.392 um gave 3.8 mV, and a pitch of 0.96 um
+# left pins unjoined. M6 straps of their own would cut the mesh at the
+# macro's edge, so the mesh is left as it is.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
     -orient {R0 R180 MX MY} -halo {1.0 0.54 1.0 0.54}
-add_pdn_stripe -grid regfiles -layer M5 -width 0.312 -spacing 0.288 -pitch 1.2 -offset 0.6
+add_pdn_stripe -grid regfiles -layer M5 -width 0.408 -spacing 0.132 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
 
