@@ -570,7 +570,7 @@ Pins
 
 A pin takes two tracks, which is 0.096 um on both M4 and M5. On the north edge
 a lane slice carries 48 address bits, 1 mask bit, 32 data bits and 2 status
-bits, which is 83 pins or 8.0 um of its 17.4 um. The south edge needs 82 pins a
+bits, which is 83 pins or 8.0 um of its 17.9 um. The south edge needs 82 pins a
 slice. The warp, destination, tag and handshake pins fill the free ends of the
 slices next to the centre. The end pins are centred on the macro band. The
 south edge has two pins more than first counted, because the L1 tag grew to
@@ -580,11 +580,11 @@ Routing margins
 ~~~~~~~~~~~~~~~
 
 The request and return buses cross the short dimension. Over the macros only
-M5 and M7 run north to south. A lane slice has 17.4 / 0.048 = 361 M5 tracks,
-less the straps over the macros, and 17.4 / 0.064 = 271 M7 tracks, of which
-the grid leaves at least 73%. That is about 560 tracks before the M5 straps.
+M5 and M7 run north to south. A lane slice has 17.9 / 0.048 = 372 M5 tracks,
+less the straps over the macros, and 17.9 / 0.064 = 279 M7 tracks, of which
+the grid leaves at least 73%. That is about 575 tracks before the M5 straps.
 The lane's crossing wires (48 address bits south, 32 data and 2 status bits
-north, and the mask) take about 83 of them, or 15%.
+north, and the mask) take about 83 of them, or 14%.
 
 The bank broadcast at C4 runs east to west on M4 and M6 and is the main
 routing risk, because the grid shares M6. It carries, for each of the
@@ -750,17 +750,33 @@ the centre gap over it, and the grid's track shares stay at 22.1% on M6 and
 Clock trees
 -----------
 
-The ``core_clk`` pin is at the centre of the north edge. Its tree runs a trunk
-along the long axis in each port band and drops into the macro band through
-the channels between the macros, because the macros block M1 to M4 and take
-no buffers. The tree builder estimates its wires on M5, the layer of the
-trunks and drops, rather than on the kit's default, which is close to M2, so
-that the tree buffers are sized for the wires they drive.
+The ``core_clk`` pin is at the centre of the north edge. The tree is the tree
+builder's own balanced tree from the pin, rooted in the centre gap between the
+banks, with its buffers in the port bands and in the channels between the
+macros, because the macros block M1 to M4 and take no buffers. Clock nets are
+routed on M4 and above, so the tree builder estimates its wires on M5 rather
+than on the kit's default, which is close to M2, and the tree buffers are
+sized for the wires they drive. It is bounded to 30 ps of skew.
 
-The trunk is not yet built by hand. In the first routed layouts the tree
-builder made its own balanced tree from the pin, rooted in the centre gap,
-and a hand-built trunk along the long axis ran out of memory in the tree
-step. The figures of the built tree are in the run records.
+After extraction (slots2-3) the tree reaches the 40,655 ``core_clk``
+registers at the slow corner between 362.4 and 424.7 ps after the pin, 385.3
+ps on the mean, about 41% of the period, and the 8,339 port registers lie
+between -14.5 and +20.4 ps of that mean, inside sign-off's window of 46.9 ps.
+
+A hand-built trunk along the long axis was tried twice and not kept. The
+first ran out of memory in the tree step. The second (trunk-2) put a root
+buffer by the pin, a drop through the centre gap and, in each port band, an
+H-tree along the long axis to 8 leaves, each 7 stages from the pin, fed 236
+taps from them, and let the tree builder build only below the taps by naming
+the tap nets. That cut the mean insertion at the slow corner from 412.5 to
+372.2 ps at the tree step, with every port register inside the window. But
+the tree builder does not balance tap trees against each other (their mean
+arrivals ranged from 290 to 407 ps until 280 delay buffers evened them), gate
+outputs could not be named as well, because each named net costs the tree
+builder 8 to 11 MB (27 GB with all 3,115), so 2,725 more gate copies were
+needed to keep register slews in bounds, and after the repair its setup was
+2.0 ps worse than the stock tree's at the slow corner, for 6% more cell area
+and 46 ps of spread against 31. The run records give its figures.
 
 ``mmu_clk`` enters at the east end and has a small tree of its own there for
 the MMU link, the read side of the fault queue and the write side of the
