@@ -14,11 +14,12 @@ Views
 
 The views are built by ``make handoff`` into ``build/handoff/``, from the
 routed layout that ``make layout-final`` leaves, and none of them is kept in
-the repository. The timing models cover the ``func`` mode. They are written
-without the input driving cells of the block's constraints, so that your own
-drivers are counted once, and they leave out the block's path exceptions, so
-an arc can be tighter than the block's own timing. Both corners use the one
-extraction of the final layout.
+the repository. The timing models cover the ``func`` mode. Each corner's model
+is written in a session of its own, with that corner's libraries alone, and
+from a copy of the block's constraints without their ``set_driving_cell``
+lines, so that your own drivers are counted once and the clock port's assumed
+driver is not counted into every arc. The models leave out the block's path
+exceptions, so an arc can be tighter than the block's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -27,31 +28,37 @@ extraction of the final layout.
    * - View
      - Use
    * - GDS
-     - The layout, merged with the kit's cells. The kit has no layout for its
-       SRAM macros, so they stand in the GDS as empty cells under the
-       macros' names, and the chip's assembly must supply their layout.
+     - The layout on M1 to M7, merged with the kit's cells. The kit has no
+       layout for its SRAM macros, so they stand in the GDS as empty cells
+       under the macros' names, and the chip's assembly must supply their
+       layout.
    * - LEF
-     - Abstract for placement and routing at the shader core, with pins,
-       supply straps and obstructions on M1 to M7
+     - Abstract for placement and routing at the shader core: the outline,
+       the pins on their edges and layers, and obstructions over M1 to M7
    * - Liberty
-     - Timing model of the block, one file for each corner (``srlu_slow.lib``
-       and ``srlu_fast.lib``)
+     - Timing model of the block at each corner: ``srlu_slow.lib`` (SS,
+       0.63 V, 100 C), ``srlu_typical.lib`` (TT) and ``srlu_fast.lib`` (FF)
    * - Netlist
      - Verilog netlist of the final layout, for gate-level simulation and
        equivalence
    * - SPEF
-     - Extracted parasitics of the final layout, for flat timing
+     - Extracted parasitics of the final layout, for flat timing. The kit has
+       one set of extraction rules, so the one file serves every corner.
    * - SDC
      - The block's constraints, one file for each mode (``func`` and
        ``shift``)
+   * - Scan chains
+     - ``srlu_scan_chains.txt``, the order of the flops in each chain
 
 Metal stack
 -----------
 
 The derivative has seven metal layers, M1 to M7, and the block uses all of
-them. Signals are routed on M2 to M7 and clock nets on M4 to M7. The grid's
-straps take part of M6 and M7, and M1 and M2 carry the followpin rails. No
-layer above the block is free, so shader-core wires must route around it,
+them. Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 and M2
+carry the followpin rails, and the grid's straps take 22.1% of the M6 tracks
+and 24.4% of the M7 tracks over the core, as counted on the routed database
+(slots2-3, ``make layout-reports``); the block's own signals use the rest. No
+track over the block is left free, so shader-core wires must route around it,
 never over it. The abstract obstructs M1 to M7 over the whole core except at
 the pins.
 
@@ -80,9 +87,56 @@ Pins
      - M4
 
 The lane buses are sliced along the long edges, so lane i's bits of all four
-lane buses sit in the same slice of about 17.4 um, lane 0 at the west end. If
+lane buses sit in the same slice of 17.9 um, lane 0 at the west end. If
 you place the address stage and the L1 with the same lane order, the wires to
 the block stay short and do not cross.
+
+Port budgets
+------------
+
+Each port's budget is an input or output delay, counted from the mean clock
+arrival at the block's registers of the port's clock, which sign-off measures
+on the built tree. In the Liberty views this shows as the block's clock
+insertion delay inside each arc, so the shader core balances its own tree
+against the arcs as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Interface
+     - Clock
+     - ``func``
+     - ``shift``
+   * - Request in, writeback out
+     - core
+     - 375 ps
+     - 2.5 ns
+   * - L1 request out
+     - core
+     - 420 ps
+     - 2.5 ns
+   * - L1 return in
+     - core
+     - 470 ps
+     - 2.5 ns
+   * - L2 map port, each way
+     - core
+     - 515 ps
+     - 2.5 ns
+   * - MMU link, each way
+     - mmu
+     - 625 ps
+     - 2.5 ns
+   * - ``scan_in``, ``scan_out``
+     - core
+     - 468.75 ps
+     - 2.5 ns
+
+In ``shift`` the tester drives both clock ports at 10 ns and takes a quarter of
+the period on each side of every port. Every valid and ready that leaves the
+block comes from a register, and no path runs from an input port to an output
+port.
 
 Clocks and resets
 -----------------
@@ -108,16 +162,44 @@ Clocks and resets
      - Active low, asynchronous at the pin, synchronized inside
 
 Both clocks must run during reset. Power-on must assert both resets together,
-and each reset must stay low for at least 8 cycles of each clock. The
-interface specification gives what a reset of each domain alone does, and
-what the L1, the L2 and the MMU must keep to across such a reset. In
-particular, they must go on answering requests made before it, and the MMU
-must copy the link generation of each fault record into its reply.
+and each reset must stay low for at least 8 cycles of each clock. Each reset
+is synchronized in its own domain and also reaches the other, and a port
+counts as in reset while either domain is. The interface specification gives
+the full rules (Resets); in short:
 
-Each clock has its own tree inside the block. The ``core_clk`` tree starts at
-the pin in the centre of the north edge, runs along the long axis and drops
-between the macros, and the SRAMs are clocked from its leaves with the
-registers around them. The ``mmu_clk`` tree is small and stays at the east
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - What the block does
+   * - Either reset pin falls
+     - Within 6 cycles of each port's clock every valid and ready that the
+       block drives is low, and stays low while either domain is in reset.
+   * - Both pins high again
+     - ``mmu_rx_ready`` and the core domain's readies rise within 100
+       ``core_clk`` cycles, once both domains are out of reset;
+       ``req_ready`` also waits for a free ticket. The first transfer on each
+       port after that is handled normally.
+   * - Core reset alone
+     - Loads accepted before it are lost. The core generation bit toggles, so
+       L1 returns, fills and MMU replies to requests made before it are
+       accepted and dropped whenever they arrive; tickets whose L1 request was
+       handed over stay busy until their return arrives.
+   * - MMU reset alone
+     - All ports pause, and no load is lost. Both two-clock queues are
+       emptied, the cache is invalidated, and every lane waiting on an MMU
+       reply resolves as fault. The map base and enable keep their values.
+
+The L1, the L2 and the MMU must go on answering requests made before a reset
+of the block, and the MMU must copy the link generation of each fault record
+into its reply.
+
+Each clock has its own tree inside the block. The ``core_clk`` tree is a
+balanced tree from the pin in the centre of the north edge, rooted in the
+centre gap between the banks, with its buffers in the port bands and in the
+channels between the macros, and the SRAMs are clocked from its leaves with
+the registers around them. The ``mmu_clk`` tree is small and stays at the east
 end. Every port register lies within 5% of the core period of the mean clock
 arrival inside the block, and the port budgets in the plan are taken against
 that mean arrival. The Liberty views carry the block's clock insertion delay,
@@ -129,9 +211,14 @@ Scan
 In the ``shift`` mode the tester drives both clock ports together at 10 ns with
 ``scan_en`` high and both resets high. Hold ``scan_en`` low in every other
 mode. The 16 chains run from ``scan_in[k]`` on the west end to
-``scan_out[k]`` on the east end. Their lengths are within 5% of each other and
-are given in the plan. Each ``scan_out`` bit is gated by ``scan_en`` inside the
-block, so it stays low in functional operation.
+``scan_out[k]`` on the east end. Chain k covers one slice of the long axis,
+the slices in order from west to east, and holds 2,578 to 2,580 flops
+(slots2-3; 0.08% apart). In each chain the input-port registers come first,
+then the inner flops, then the output-port registers, each part in a
+serpentine over strips of eight rows. The hand-off's ``srlu_scan_chains.txt``
+lists every chain's flops in order from ``scan_in`` to ``scan_out``, with each
+flop's class and clock domain. Each ``scan_out`` bit is gated by ``scan_en``
+inside the block, so it stays low in functional operation.
 
 The port registers act as the block's test wrapper. Each chain begins with
 registers that capture input ports and ends with registers that drive output
@@ -150,10 +237,62 @@ Power
 The block has one supply net, ``VDD``, and one ground net, ``VSS``. Both are
 reached on M7, on vertical straps of 0.544 um at a pair pitch of 5.76 um. The
 block expects the chip's bumps to land on its M7 straps at the feed points that
-the plan lists under Feed points, at a 50 um pitch for each rail. The block's
-static drop is measured from those points down to its cells and held within 3%
-of the supply. Any drop in the chip's own distribution above M7 adds to it, so
-the chip must budget its share on top.
+the plan lists under Feed points: a 50 um pitch for each rail, in rows at 31,
+81 and 131 um above the core's lower edge, with 33 VDD bumps at x = 36.2 +
+50k um and 36 VSS bumps at x = 11.2 + 50k um from the core's west edge.
+
+The block's static drop is computed with ideal supplies at those feed points,
+and held within 3% of the supply on each rail (slots2-3: 2.81% on VDD and 2.74% on VSS, both at
+the status table's supply pins). The
+shader core's own drop from its bumps to the feed points adds to the block's,
+so the two must share the 3%: the chip's distribution must keep its part
+below the margin that the block leaves.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Macro
+     - Count
+     - Models
+   * - ``fakeram_256x128``
+     - 4
+     - The kit's LEF and Liberty
+   * - ``fakeram_256x64``
+     - 4
+     - The kit's LEF and Liberty
+   * - ``fakeram7_64x256``
+     - 6
+     - The kit's LEF and Liberty
+   * - ``fakeregfile_64x64``
+     - 2
+     - The kit's LEF and Liberty
+
+The simulation models of all four are the project's own, in ``models/``: the
+kit ships only an empty stub for ``fakeram7_64x256`` and a model with other
+ports for the register file, and the two others are written the same way.
+Each macro sits behind a wrapper in the RTL (``sram_256x128``, ``sram_256x64``,
+``sram_64x256``, ``regfile_64x64``).
+
+The kit gives the macros' Liberty at the typical corner only, and the block's
+constraints derate them by 10% at every corner. Every figure on a path into or
+out of a macro, in the block's sign-off and in the Liberty views, is therefore
+an estimate. So is the power that the drop rests on: the macros draw the
+powers that the specification estimates.
+
+Limits to know
+--------------
+
+- The block is not signed off until a whole sign-off run prints SIGNOFF
+  PASS; the README gives the last run and what stays open.
+- Paths through the macros and the block's static drop rest on the macros'
+  typical-only views and estimated powers (Macros).
+- The sign-off's two constraint audits trace every port on its own, twice,
+  and take three to five and a half hours each at this size, so a whole
+  sign-off of the block takes about seven hours.
 
 Status
 ------
