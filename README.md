@@ -6,7 +6,7 @@ Hirundo-SRL is the sparse-residency load unit (`srlu`) of a 96-core GPU, one uni
 
 The block is not signed off. The RTL was frozen at commit 2a143c3; the sign-off results since then called for two RTL changes, each with its reason in its commit, which take the L1 handshake inputs off the clock gate enables (4539c2e, 159c059), and the plan's sizing rule set `LOOKUP_SLOTS` to 2 (07b395c), which corrects the planned size to about 134,000 instances at synthesis. Clean checkouts have been built by `make signoff` from the RTL to GDS on M1 to M7 and run through the whole sign-off in the `func` and `shift` modes at the slow, typical and fast corners: release-1, release-2 (commit 309e84c), release-3 (commit 098b019) and release-4 (commit f4b6840, the same layout as release-3). release-4 is the last whole run and the first that judged every check. It printed `SIGNOFF FAIL`, with 23 checks passed, IR open at 3.11% on VDD, and the sdc, constrained, exceptions and clocks checks failed because their two constraint audits had not finished when the check's time-out of 120 minutes stopped them. Each audit traces every port on its own, twice, and a trace from an input port is the timer's search over the whole design, about 2 s at 200,000 instances whatever the port's reach (runs/README.rst, Cost of a constraint audit's port trace), so an audit needs three to five and a half hours. The sign-off configuration now allows that (`patience = 10`).
 
-The current design (slots2-3: `LOOKUP_SLOTS` 2, hold repair from a reference register picked at each step, scan hops repaired to a margin of their own, wider register-file straps) has had no whole run. A partial sign-off of its layout passed every check that it ran: size, structure, placement, grid, crossings, power, ir, parasitics, electrical, slack, corners, lvs, macros, drc and routing (`runs/slots2-3_signoff.txt`). The project's own scripts passed on it. Every failure stands in `signoff/pending` with its figure. CI's early sign-off runs the sdc, constrained and exceptions checks on the placed design at every landing, and they pass. The block is one flat level, so there is no timing across a hierarchy.
+The current design (slots2-3: `LOOKUP_SLOTS` 2, hold repair from a reference register picked at each step, scan hops repaired to a margin of their own, wider register-file straps) has had no whole run. A partial sign-off of its layout passed every check that it judged: lock, design, size, structure, placement, grid, crossings, rtl, equiv, gatesim, power, ir, parasitics, electrical, slack, corners, lvs, macros, drc and routing (`runs/slots2-3_signoff.txt`); its goals check ended in an error, since a partial run without the bench and the layout checks measures none of the figures it compares, and the constraint audits need a whole run. The project's own scripts passed on it. Every failure stands in `signoff/pending` with its figure. CI's early sign-off runs the sdc, constrained and exceptions checks on the placed design at every landing, and they pass. The block is one flat level, so there is no timing across a hierarchy.
 
 ## Targets and results
 
@@ -19,10 +19,10 @@ The figures are those of slots2-3, the current design's layout, from a partial s
 | Hit path, request in to L1 request out | 8 cycles | 7 cycles; 17 cycles in two passes for a load over three or four map words | the same; `test=review`, case `slot_second_pass` |
 | Return path, L1 data in to writeback out | 4 cycles | 3 cycles | slots2-function |
 | Replay pick, oldest ready entry from the wakeups of the cycle before | one cycle | one cycle: the pick's loop is timed within the core period | slots2-3, slack |
-| Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 items pass | release-4, gatesim (not run since) |
+| Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 items pass | slots2-3, gatesim |
 | Line and branch coverage | 90% each | 99.56%, 99.65% | slots2-function, coverage |
 | Mutants killed, all and control | sign-off's bars | 30 of 30, 19 of 20; one survivor (104, proved unobservable by `make prove`) | slots2-function, mutants; `make prove` |
-| Final netlist equal to the synthesized netlist and the RTL | proved | proved on release-4; the placed netlist of the current RTL is proved by CI | release-4, equiv and rtl; CI `equivalence` |
+| Final netlist equal to the synthesized netlist and the RTL | proved | equiv and rtl pass; rtl notes that 27 of 129,381 compare points rest on 20,000 random cycles | slots2-3, equiv and rtl |
 | Setup at SS, `func`, routed | met | +33.7 ps | slots2-3, slack |
 | Setup at TT and FF, `func`; setup in `shift` | met | +149.2 ps, +192.7 ps; +4.54 ns at SS | slots2-3, slack |
 | Hold in both modes at SS, TT and FF | met | +12.0 ps (SS), +8.4 ps (TT), +5.0 ps (FF) | slots2-3, slack |
