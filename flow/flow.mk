@@ -169,6 +169,7 @@ layout-image:
 # several corners loaded a model can take delays from the wrong one. Both
 # use the one extraction that the final stage made.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_VIEW = VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SDC=$(LAYOUT_SDC) VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	VIEW_RC=$(abspath $(TECH_DIR))/setRC.tcl VIEW_OUT=$(HANDOFF_DIR) taskset -c $(LAYOUT_CPUS) \
 	$(OPENROAD_EXE) -exit -no_init scripts/handoff_views.tcl
@@ -190,3 +191,18 @@ handoff: layout-final
 	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: FAIL $$view is missing"; exit 1; }; \
 	done
 	@echo "handoff: every view is in $(HANDOFF_DIR)"
+	$(HANDOFF_PYTHON) scripts/gds_layers.py $(HANDOFF_DIR)/srlu.gds srlu
+
+# Port arcs of the hand-off's timing models against the flat sign-off timing
+# of the same ports, one port of each interface, at each corner. It reads the
+# timing tables of the whole sign-off run in SIGNOFF_TIMING.
+SIGNOFF_TIMING ?= build/signoff/srlu/timing/func
+HANDOFF_ARC_PORTS = req_addr[0] wb_data[0] l1req_valid l1ret_data[0] l2req_valid l2fill_valid mmu_rx_data[0] mmu_tx_data[0]
+
+.PHONY: handoff-arcs
+handoff-arcs:
+	set -eo pipefail; for pair in slow:SS typical:TT fast:FF; do \
+	    view=$${pair%%:*}; corner=$${pair##*:}; \
+	    python3 scripts/view_arcs.py $(HANDOFF_DIR)/srlu_$$view.lib $(SIGNOFF_TIMING)/$$corner/sta.tsv $$corner \
+	        $(foreach port,$(HANDOFF_ARC_PORTS),'$(port)'); \
+	done | tee $(HANDOFF_DIR)/arcs.txt
