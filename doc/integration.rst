@@ -19,7 +19,9 @@ is written in a session of its own, with that corner's libraries alone, and
 from a copy of the block's constraints without their ``set_driving_cell``
 lines, so that your own drivers are counted once and the clock port's assumed
 driver is not counted into every arc. The models leave out the block's path
-exceptions, so an arc can be tighter than the block's own timing.
+exceptions, so an arc can be tighter than the block's own timing. The hand-off
+also checks that the merged GDS draws on M1 to M7 and their vias and holds no
+shape on V7, M8, V8 or M9.
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +45,30 @@ exceptions, so an arc can be tighter than the block's own timing.
        equivalence
    * - SPEF
      - Extracted parasitics of the final layout, for flat timing. The kit has
-       one set of extraction rules, so the one file serves every corner.
+       one set of extraction rules, so the one file serves every corner: the
+       sign-off's own extraction wrote the same file, byte for byte, for SS,
+       TT and FF.
    * - SDC
      - The block's constraints, one file for each mode (``func`` and
        ``shift``)
    * - Scan chains
      - ``srlu_scan_chains.txt``, the order of the flops in each chain
+
+Timing models against flat timing
+---------------------------------
+
+A model holds the block's cells and wires at its corner, with the clock
+insertion inside each arc, but not the block's clock uncertainty (28 ps for
+setup and 8 ps for hold on ``core_clk``, 35 ps and 8 ps on ``mmu_clk``) or its
+on-chip derates (5% early and late on cells and wires, 10% on the macros).
+``make handoff-arcs`` sets one port of each interface beside the flat
+sign-off timing of the same port at the same corner. On the block's routed
+layout (closure-1) the models' input setup arcs are 32 to 44 ps smaller than
+the flat figures, their input hold arcs 26 to 62 ps smaller, and their clocks
+to output 4 to 34 ps earlier, the most at SS. Time the block at the shader
+core with your own uncertainty and derates on its arcs; where you do not,
+leave these margins, and above all the hold margin at the block's inputs,
+where the models are the optimistic side.
 
 Metal stack
 -----------
@@ -57,7 +77,7 @@ The derivative has seven metal layers, M1 to M7, and the block uses all of
 them. Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 and M2
 carry the followpin rails, and the grid's straps take 22.1% of the M6 tracks
 and 24.4% of the M7 tracks over the core, as counted on the routed database
-(slots2-3, ``make layout-reports``); the block's own signals use the rest. No
+(closure-1, ``make layout-reports``); the block's own signals use the rest. No
 track over the block is left free, so shader-core wires must route around it,
 never over it. The abstract obstructs M1 to M7 over the whole core except at
 the pins.
@@ -213,7 +233,7 @@ In the ``shift`` mode the tester drives both clock ports together at 10 ns with
 mode. The 16 chains run from ``scan_in[k]`` on the west end to
 ``scan_out[k]`` on the east end. Chain k covers one slice of the long axis,
 the slices in order from west to east, and holds 2,578 to 2,580 flops
-(slots2-3; 0.08% apart). In each chain the input-port registers come first,
+(closure-1; 0.08% apart). In each chain the input-port registers come first,
 then the inner flops, then the output-port registers, each part in a
 serpentine over strips of eight rows. The hand-off's ``srlu_scan_chains.txt``
 lists every chain's flops in order from ``scan_in`` to ``scan_out``, with each
