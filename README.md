@@ -2,56 +2,59 @@
 
 Hirundo-SRL is the sparse-residency load unit (`srlu`) of a 96-core GPU, one unit in each shader core's load path between the address stage and the L1 data cache. It takes a warp's load of 32 lanes, looks up the residency map for the 64 KB tiles that the lanes touch, sends the resident lanes to the L1, parks undecided lanes in a 64-entry replay queue while the map word is fetched from L2 or a fault goes to the MMU, and on the way back zeroes the data of nonresident lanes and writes a 2-bit status for every lane. It is built flat on ASAP7 with the metal stack cut to seven layers (M1 to M7), at 937.5 ps on `core_clk` and 1,250 ps on the asynchronous `mmu_clk`, with 16 SRAM macros.
 
-![Routed layout of slots2-3, the current design: macros in black, standard cells in grey](runs/srlu_final.png)
+![Routed layout of closure-1: macros in black, standard cells in grey](runs/srlu_final.png)
 
-The block is not signed off. The RTL was frozen at commit 2a143c3; the sign-off results since then called for two RTL changes, each with its reason in its commit, which take the L1 handshake inputs off the clock gate enables (4539c2e, 159c059), and the plan's sizing rule set `LOOKUP_SLOTS` to 2 (07b395c), which corrects the planned size to about 134,000 instances at synthesis. Clean checkouts have been built by `make signoff` from the RTL to GDS on M1 to M7 and run through the whole sign-off in the `func` and `shift` modes at the slow, typical and fast corners: release-1, release-2 (commit 309e84c), release-3 (commit 098b019) and release-4 (commit f4b6840, the same layout as release-3). release-4 is the last whole run and the first that judged every check. It printed `SIGNOFF FAIL`, with 23 checks passed, IR open at 3.11% on VDD, and the sdc, constrained, exceptions and clocks checks failed because their two constraint audits had not finished when the check's time-out of 120 minutes stopped them. Each audit traces every port on its own, twice, and a trace from an input port is the timer's search over the whole design, about 2 s at 200,000 instances whatever the port's reach (runs/README.rst, Cost of a constraint audit's port trace), so an audit needs three to five and a half hours. The sign-off configuration now allows that (`patience = 10`).
+The block is not signed off yet. closure-1, the whole sign-off run of commit c7cff6e (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a clean checkout beside the locked limits, with `signoff/pending` empty), is under way: by 08:20 it had passed 22 checks (lock, design, size, structure, placement, grid, bench, coverage, crossings, equiv, rtl, gatesim, macros, power, parasitics, electrical, slack, corners, lvs, ir, mutants, drc), and its two constraint audits were in their second pass. The project's own scripts passed on the same build: the floorplan checks (30 of 30, utilization and outline), the SLVT share, the grid tracks, the scan chain report and the shift simulation through all 16 chains, and the four-state checks on the RTL and the synthesized netlist (`runs/closure-1_scripts.txt`). The README is brought up to date with its verdict when it ends.
 
-The current design (slots2-3: `LOOKUP_SLOTS` 2, hold repair from a reference register picked at each step, scan hops repaired to a margin of their own, wider register-file straps) has had no whole run. A partial sign-off of its layout passed every check that it judged: lock, design, size, structure, placement, grid, crossings, rtl, equiv, gatesim, power, ir, parasitics, electrical, slack, corners, lvs, macros, drc and routing (`runs/slots2-3_signoff.txt`); its goals check ended in an error, since a partial run without the bench and the layout checks measures none of the figures it compares, and the constraint audits need a whole run. The project's own scripts passed on it. Every failure stands in `signoff/pending` with its figure. CI's early sign-off runs the sdc, constrained and exceptions checks on the placed design at every landing, and they pass. The block is one flat level, so there is no timing across a hierarchy.
+The RTL was frozen at commit 2a143c3; the sign-off results since then called for two RTL changes, each with its reason in its commit, which take the L1 handshake inputs off the clock gate enables (4539c2e, 159c059), and the plan's sizing rule set `LOOKUP_SLOTS` to 2 (07b395c), which corrects the planned size to about 134,000 instances at synthesis. The block is one flat level, so there is no timing across a hierarchy.
+
+Release 1.0 is not cut yet. It is the next whole run, `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` and `make handoff` once, from a clean checkout of main at the commit that holds closure-1's record, since a release run compares its figures with `runs/signoff.csv` and cannot also write it. closure-1's own hand-off views, built by `make handoff` from its database, are described in `runs/README.rst` (Hand-off views of closure-1).
 
 ## Targets and results
 
-The figures are those of slots2-3, the current design's layout, from a partial sign-off (`signoff run --only` of the checks named) and the project's scripts on its build; where slots2-3 has not been judged, release-4's figure stands with its run named. release-4 had `LOOKUP_SLOTS` at 4.
+Every figure is from closure-1, the whole sign-off run of commit c7cff6e (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a clean checkout beside the locked limits), and from the project's own scripts that the same command ran on the same build, unless the row names another run. Its layout is the same as slots2-3's: the final netlist is identical byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit-path throughput | 1 warp/cycle | 1.000 warp/cycle | slots2-function, sign-off bench, run `test=workload` |
-| Return bandwidth | 136 GB/s | 136.5 GB/s | the same |
-| Hit path, request in to L1 request out | 8 cycles | 7 cycles; 17 cycles in two passes for a load over three or four map words | the same; `test=review`, case `slot_second_pass` |
-| Return path, L1 data in to writeback out | 4 cycles | 3 cycles | slots2-function |
-| Replay pick, oldest ready entry from the wakeups of the cycle before | one cycle | one cycle: the pick's loop is timed within the core period | slots2-3, slack |
-| Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 items pass | slots2-3, gatesim |
-| Line and branch coverage | 90% each | 99.56%, 99.65% | slots2-function, coverage |
-| Mutants killed, all and control | sign-off's bars | 30 of 30, 19 of 20; one survivor (104, proved unobservable by `make prove`) | slots2-function, mutants; `make prove` |
-| Final netlist equal to the synthesized netlist and the RTL | proved | equiv and rtl pass; rtl notes that 27 of 129,381 compare points rest on 20,000 random cycles | slots2-3, equiv and rtl |
-| Setup at SS, `func`, routed | met | +33.7 ps | slots2-3, slack |
-| Setup at TT and FF, `func`; setup in `shift` | met | +149.2 ps, +192.7 ps; +4.54 ns at SS | slots2-3, slack |
-| Hold in both modes at SS, TT and FF | met | +12.0 ps (SS), +8.4 ps (TT), +5.0 ps (FF) | slots2-3, slack |
-| Port budgets (375, 420, 470, 515, 625 ps) | met at every corner | met: the slack check times every port against its budget | slots2-3, slack |
-| Static IR drop | 3% per rail | VDD 2.81%, VSS 2.74%, both worst at the status table's supply pins | slots2-3, ir |
-| DRC, LVS, router rules | clean | DRC clean on 198 of the die's 986 windows, LVS 7 of 7, router rules 6 of 6 | slots2-3, drc, lvs and routing |
-| Constraints: sdc, constrained, exceptions, clocks | pass | failed on the routed design (audits stopped by the time-out); sdc, constrained and exceptions pass on the placed design | release-4; CI's early sign-off |
-| Utilization of the core | 46% at the start | 51.7% placed (cells, taps and macros) | slots2-3, `make layout-reports` |
-| Outline | 3.5:1 | die 574.56 x 164.16 um (94,320 um2), core 572.40 x 162.00 um | slots2-3, `make layout-reports` |
-| SLVT share of instances | 25% | 7.80% of the final netlist | slots2-3, `make layout-reports` |
-| Instances | about 134,000 at synthesis (ceiling 268,000) | 134,829 synthesized, 199,662 final | slots2-3, size and `make layout-reports` |
-| Macros | 16 (18,200 um2) | 16 placed | slots2-3, macros |
-| Grid tracks on M6, M7 | 30% each | 22.1%, 24.4% of the routed grid | slots2-3, `make layout-reports` |
-| Signal layers | M1 to M7 | M2 to M7 for signals, no shape or via above M7 | slots2-3, `make layout-reports` (floorplan checks) |
-| Scan chains | 16 within 5% | 16 chains of 2,578 to 2,580 flops (0.08%), all flushed by the shift simulation | slots2-3, `make scan-shift` |
-| Clock insertion, core_clk at SS | | 362.4 to 424.7 ps (mean 385.3), port registers -14.5 to +20.4 ps about the mean | slots2-3, `make layout-reports` |
-| No control output unknown after reset | none | none, on the RTL and the synthesized netlist | slots2-3 build, `make x-check x-check-netlist` |
-| Verdict | SIGNOFF PASS | not signed off: release-4 printed SIGNOFF FAIL; slots2-3 has had no whole run | release-4 |
+| Clocks | `core_clk` 937.5 ps, `mmu_clk` 1,250 ps; `shift` 10 ns | as constrained; the clocks check is not judged yet | closure-1, slack and clocks |
+| Setup, `func` | met at SS, TT and FF | +33.7 ps (SS, an address SRAM's read into `u_coalescer.c2_word[76]`), +149.2 ps (TT), +192.7 ps (FF) | closure-1, slack |
+| Setup, `shift` | met at SS, TT and FF | +4.54 ns, +4.63 ns, +4.69 ns | closure-1, slack |
+| Hold, both modes | met at SS, TT and FF | +12.0 ps (SS), +8.4 ps (TT), +5.0 ps (FF), the same in `func` and `shift`, each at a scan hop | closure-1, slack |
+| Port budgets (375, 420, 470, 515, 625 ps; 2.5 ns in `shift`) | met at every corner | met: the slack check times every port against its budget, from the mean clock arrival of its domain | closure-1, slack |
+| Clock insertion, `core_clk` at SS | | 362.4 to 424.7 ps (mean 385.3); port registers -14.5 to +20.4 ps about the mean | closure-1, `make layout-reports` |
+| Hit path, request in to L1 request out | 8 cycles | 7 cycles; 17 cycles in two passes for a load over three or four map words | closure-1, bench (16 of 16), run `test=workload`; `test=review`, case `slot_second_pass` |
+| Return path, L1 data in to writeback out | 4 cycles | 3 cycles | closure-1, bench |
+| Hit-path throughput | 1 warp/cycle | 1.000 warp/cycle | closure-1, bench |
+| Return bandwidth | 136 GB/s | 136.5 GB/s | closure-1, bench |
+| Replay pick, oldest ready entry from the wakeups of the cycle before | one cycle | one cycle: the pick's loop is timed within the core period | closure-1, slack |
+| Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 | closure-1, gatesim |
+| Line and branch coverage | 90% each | passed (3 of 3) | closure-1, coverage |
+| Mutants killed, all and control | 85%, 70% | 30 of 30; 19 of the 20 judged in control (a 21st is equivalent); the survivor, 104, is proved unobservable by `make prove` | closure-1, mutants; `make prove` |
+| Final netlist equal to the synthesized netlist and the RTL | proved | equiv 6 of 6, rtl 7 of 7; rtl notes that 27 of 129,381 compare points rest on 20,000 random cycles | closure-1, equiv and rtl |
+| Instances | about 134,000 at synthesis (ceiling 268,000) | 134,829 synthesized, 199,662 final | closure-1, size and `make layout-reports` |
+| Macros | 16 (18,200 um2) | 16 placed, 19 of 19 items | closure-1, macros |
+| Utilization of the core | 46% at the start | 45.5% at the floorplan (scan netlist and macros; 45.8% with the taps), 51.7% placed | closure-1 flow log, `make layout-reports` |
+| Outline | 3.5:1, die area at most 94,320 um2 | die 574.56 x 164.16 um (94,320 um2), core 572.40 x 162.00 um | closure-1, `make layout-reports`, goals |
+| SLVT share of instances | 25% | 7.80% of the final netlist | closure-1, `make layout-reports` |
+| Static IR drop | 3% per rail | VDD 2.81%, VSS 2.74%, both worst at the status table's supply pins, with ideal supplies at the feed points | closure-1, ir |
+| Grid tracks on M6, M7 | 30% each | 22.1%, 24.4% of the routed grid | closure-1, `make layout-reports` (`runs/closure-1_grid_tracks.txt`) |
+| Scan chains | 16 within 5% | 16 chains of 2,578 to 2,580 flops (0.08%), all flushed by the shift simulation | closure-1, `make scan-chains scan-shift` |
+| Signal layers | M1 to M7 | M2 to M7 for signals; no shape or via above M7 in the layout or the hand-off GDS | closure-1, floorplan checks; `make handoff` |
+| DRC, LVS, router rules | clean | DRC 3 of 3 on 198 of the die's 986 windows, LVS 7 of 7, router rules not judged yet | closure-1, drc, lvs and routing |
+| Constraints: sdc, constrained, exceptions, clocks | pass | not judged yet (the audits run) | closure-1 |
+| No control output unknown after reset | none | none, on the RTL and the synthesized netlist | closure-1, `make x-check x-check-netlist` |
+| Verdict | SIGNOFF PASS | not printed yet | closure-1 |
 
-## Sign-off of release-4
+## What is closed and what is open
 
-release-4 printed `SIGNOFF FAIL srlu (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions; open: ir`. Passed: lock, design, size, structure, bench (16 of 16), placement, grid, coverage, crossings, rtl, equiv, gatesim (24 of 24), electrical, parasitics, slack (36 of 36), corners, power, macros, mutants, DRC, LVS, routing and goals.
+Closed so far by closure-1: every check that it has printed, and every target in the table above that those checks judge. Open:
 
-| Check | Figure | Cause |
-|---|---|---|
-| sdc, constrained, exceptions, clocks (in `signoff/pending`) | not finished after 120 minutes | Both constraint audits were stopped by the check's time-out after tracing 4,101 (func) and 4,169 (shift) of the 5,676 ports in their first pass. `patience` is now 10, which allows about six and a half hours |
-| ir (open) | VDD 3.11%, limit 3% (VSS 2.88% passes) | Only the status table's supply pins pass 3%: sign-off counts that register file at 6.8 mW, 6.0 mW from the kit view's clock-edge energy on its two clocks plus the specification's 0.8 mW. Its wider M5 straps (ir-1) take it to 2.98% |
-
-Its worst setup path at every corner runs from the L2 fill inputs into the miss table's fill buffer, and its worst hold path at every corner is a scan hop between two replay queue entries. The sign-off lines as printed are in `runs/release-4_signoff.txt`, and the earlier releases' beside it. runs/README.rst has their records, with the causes of the worst paths.
+- The rest of closure-1 (routing, the four constraint checks, goals and the record), then release 1.0 in its own whole run with `--release`, since a release run compares its figures with `runs/signoff.csv` and cannot also write it.
+- `make equivalence`, the project's own equivalence job, ended inconclusive on the final netlist (34,602 registers without a partner; the tree step copies each clock gate among its loads, the likely reason, not looked into further). The job serves the synthesized and placed netlists, which CI proves; the final netlist's equivalence stands on the sign-off's equiv and rtl checks, and rtl notes that 27 of its 129,381 compare points rest on 20,000 random cycles.
+- The RTL differs from the interface specification in one case: an L2 fetch loaded while the ports are closed for an MMU reset is counted as outstanding, so the invalidate-all of that reset marks it stale and the word is fetched once more (`model/README.rst`). Only one fetch and its latency are lost; there is no bench case for it.
+- The pipeline's protocol model has no resets or tickets; the message model holds both (`model/README.rst`).
+- Figures on paths into or out of the SRAMs, and the static drop, rest on the kit's typical-only SRAM views and on estimated macro powers, so they are estimates (`doc/integration.rst`, Limits to know).
+- The L2 fill inputs still carry hold cells from the flow's 20 ps hold margin at data endpoints; the worst setup at SS is +33.7 ps, on an address SRAM's read into the coalescer.
 
 ## Using the repository
 
@@ -61,7 +64,7 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks of the lock, the design description, the bench, coverage and mutants, then the four-state reset check on the RTL, the induction proof of the miss table's invariants, synthesis, the same check on the synthesized netlist, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
 
-`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 17 minutes on 8 threads. Give it `SIGNOFF_CORES=6`: the sign-off's own process took up to 13.5 GB in release-4 and each timing or audit session 4.3 to 4.8 GB, so six sessions fit in the machine's 47 GB. Every check but the constraint audits is done within two to four hours; the audits start about an hour in and need three to five and a half hours, so a whole run takes about seven hours. Start it at once in a fresh session. The figures that `runs/signoff.csv` records have moved since release-4 (`LOOKUP_SLOTS` 2, fewer hold cells), so the next whole run renews them with `SIGNOFF_FLAGS=--record`.
+`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 20 minutes on 8 threads. Give it `SIGNOFF_CORES=6`: in closure-1 the sign-off's own process peaked at 21.2 GB and each timing or audit session at 4.2 to 4.8 GB, which six slots fit in the machine's 47 GB. Every check but the constraint audits was done within two hours in closure-1 (slack at 74 minutes, DRC at 116); the two audits started 78 minutes in, once the DRC windows had freed their slots, ran side by side and took about two hours a pass, so a whole run takes about five and a half hours. Start it at once in a fresh session. A release run is `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`; it compares its figures with `runs/signoff.csv`, which `SIGNOFF_FLAGS=--record` writes in a run of its own.
 
 | Command | What it does |
 |---|---|
@@ -72,7 +75,8 @@ It runs the sign-off checks of the lock, the design description, the bench, cove
 | `make synth` | Synthesis into `build/synth/` |
 | `make layout-ci` | The flow through placement, with its checks and the picture |
 | `make layout-final` | The flow to the routed database, DEF, netlist and GDS |
-| `make handoff` | The hand-off views in `build/handoff/`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC and the scan chain order |
+| `make handoff` | The hand-off views in `build/handoff/`: GDS (checked to hold no shape above M7), LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC and the scan chain order |
+| `make handoff-arcs` | Port arcs of each corner's model beside the whole sign-off's flat timing of the same ports, into `build/handoff/arcs.txt` |
 | `make layout-reports` | Clock report, grid tracks, floorplan and utilization, SLVT share and picture of the final layout |
 | `make scan-chains`, `make scan-shift` | The chain report and the shift simulation through every chain of the final netlist |
 | `make x-check`, `make x-check-netlist` | The four-state reset check on the RTL and on the synthesized netlist |
