@@ -262,7 +262,7 @@ the plan lists under Feed points: a 50 um pitch for each rail, in rows at 31,
 50k um and 36 VSS bumps at x = 11.2 + 50k um from the core's west edge.
 
 The block's static drop is computed with ideal supplies at those feed points,
-and held within 3% of the supply on each rail (slots2-3: 2.81% on VDD and 2.74% on VSS, both at
+and held within 3% of the supply on each rail (closure-1: 2.81% on VDD and 2.74% on VSS, both at
 the status table's supply pins). The
 shader core's own drop from its bumps to the feed points adds to the block's,
 so the two must share the 3%: the chip's distribution must keep its part
@@ -306,17 +306,18 @@ powers that the specification estimates.
 Limits to know
 --------------
 
-- The block is not signed off until a whole sign-off run prints SIGNOFF
-  PASS; the README gives the last run and what stays open.
+- The block's whole sign-off printed SIGNOFF PASS in closure-1; the README
+  gives that run, what stays open and the state of release 1.0.
 - Paths through the macros and the block's static drop rest on the macros'
   typical-only views and estimated powers (Macros).
 - The sign-off's two constraint audits trace every port on its own, twice,
-  and take three to five and a half hours each at this size, so a whole
-  sign-off of the block takes about seven hours.
+  and took 3 hours 48 minutes and 4 hours 9 minutes side by side in
+  closure-1, so a whole sign-off of the block takes about six and a quarter
+  hours.
 
 Status
 ------
 
-The hand-off views come from the best routed database. Whether that database
-meets every target is stated in the README's table of results, and figures
-that later runs give are open until then.
+The hand-off views come from the routed database of the last whole sign-off
+run, closure-1, which printed SIGNOFF PASS. The README's table gives every
+target against its figure and the run that gave it.

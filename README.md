@@ -4,7 +4,7 @@ Hirundo-SRL is the sparse-residency load unit (`srlu`) of a 96-core GPU, one uni
 
 ![Routed layout of closure-1: macros in black, standard cells in grey](runs/srlu_final.png)
 
-The block is not signed off yet. closure-1, the whole sign-off run of commit c7cff6e (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a clean checkout beside the locked limits, with `signoff/pending` empty), is under way: by 08:20 it had passed 22 checks (lock, design, size, structure, placement, grid, bench, coverage, crossings, equiv, rtl, gatesim, macros, power, parasitics, electrical, slack, corners, lvs, ir, mutants, drc), and its two constraint audits were in their second pass. The project's own scripts passed on the same build: the floorplan checks (30 of 30, utilization and outline), the SLVT share, the grid tracks, the scan chain report and the shift simulation through all 16 chains, and the four-state checks on the RTL and the synthesized netlist (`runs/closure-1_scripts.txt`). The README is brought up to date with its verdict when it ends.
+The block is signed off. closure-1, the whole sign-off run of commit c7cff6e (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a clean checkout beside the locked limits), printed `SIGNOFF PASS srlu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own scripts passed on the same build: the floorplan checks (30 of 30, utilization and outline), the SLVT share, the grid tracks, the scan chain report and the shift simulation through all 16 chains, and the four-state checks on the RTL and the synthesized netlist. Nothing stands in `signoff/pending`. The printed lines are in `runs/closure-1_signoff.txt`, and `runs/signoff.csv` holds the figures that the run recorded.
 
 The RTL was frozen at commit 2a143c3; the sign-off results since then called for two RTL changes, each with its reason in its commit, which take the L1 handshake inputs off the clock gate enables (4539c2e, 159c059), and the plan's sizing rule set `LOOKUP_SLOTS` to 2 (07b395c), which corrects the planned size to about 134,000 instances at synthesis. The block is one flat level, so there is no timing across a hierarchy.
 
@@ -16,7 +16,7 @@ Every figure is from closure-1, the whole sign-off run of commit c7cff6e (`make 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clocks | `core_clk` 937.5 ps, `mmu_clk` 1,250 ps; `shift` 10 ns | as constrained; the clocks check is not judged yet | closure-1, slack and clocks |
+| Clocks | `core_clk` 937.5 ps, `mmu_clk` 1,250 ps; `shift` 10 ns | as constrained; the clocks check passed 16 of 16: port registers within 15.8 ps of the mean at SS (limit 46.9 ps), clock slew 29.6 ps at TT (limit 60 ps) | closure-1, slack and clocks |
 | Setup, `func` | met at SS, TT and FF | +33.7 ps (SS, an address SRAM's read into `u_coalescer.c2_word[76]`), +149.2 ps (TT), +192.7 ps (FF) | closure-1, slack |
 | Setup, `shift` | met at SS, TT and FF | +4.54 ns, +4.63 ns, +4.69 ns | closure-1, slack |
 | Hold, both modes | met at SS, TT and FF | +12.0 ps (SS), +8.4 ps (TT), +5.0 ps (FF), the same in `func` and `shift`, each at a scan hop | closure-1, slack |
@@ -28,11 +28,11 @@ Every figure is from closure-1, the whole sign-off run of commit c7cff6e (`make 
 | Return bandwidth | 136 GB/s | 136.5 GB/s | closure-1, bench |
 | Replay pick, oldest ready entry from the wakeups of the cycle before | one cycle | one cycle: the pick's loop is timed within the core period | closure-1, slack |
 | Bench on the synthesized and final netlists, four starts each | pass | 24 of 24 | closure-1, gatesim |
-| Line and branch coverage | 90% each | passed (3 of 3) | closure-1, coverage |
+| Line and branch coverage | 90% each | 99.557% of lines (899 of 903), 99.654% of branches (288 of 289) | closure-1, coverage |
 | Mutants killed, all and control | 85%, 70% | 30 of 30; 19 of the 20 judged in control (a 21st is equivalent); the survivor, 104, is proved unobservable by `make prove` | closure-1, mutants; `make prove` |
 | Final netlist equal to the synthesized netlist and the RTL | proved | equiv 6 of 6, rtl 7 of 7; rtl notes that 27 of 129,381 compare points rest on 20,000 random cycles | closure-1, equiv and rtl |
-| Instances | about 134,000 at synthesis (ceiling 268,000) | 134,829 synthesized, 199,662 final | closure-1, size and `make layout-reports` |
-| Macros | 16 (18,200 um2) | 16 placed, 19 of 19 items | closure-1, macros |
+| Instances | about 134,000 at synthesis (ceiling 268,000) | 134,813 cells and 16 macros synthesized, 199,662 instances final | closure-1, size and `make layout-reports` |
+| Macros | 16 (18,200 um2) | 16 placed, 18,232 um2; macros 19 of 19 | closure-1, macros and goals |
 | Utilization of the core | 46% at the start | 45.5% at the floorplan (scan netlist and macros; 45.8% with the taps), 51.7% placed | closure-1 flow log, `make layout-reports` |
 | Outline | 3.5:1, die area at most 94,320 um2 | die 574.56 x 164.16 um (94,320 um2), core 572.40 x 162.00 um | closure-1, `make layout-reports`, goals |
 | SLVT share of instances | 25% | 7.80% of the final netlist | closure-1, `make layout-reports` |
@@ -40,16 +40,16 @@ Every figure is from closure-1, the whole sign-off run of commit c7cff6e (`make 
 | Grid tracks on M6, M7 | 30% each | 22.1%, 24.4% of the routed grid | closure-1, `make layout-reports` (`runs/closure-1_grid_tracks.txt`) |
 | Scan chains | 16 within 5% | 16 chains of 2,578 to 2,580 flops (0.08%), all flushed by the shift simulation | closure-1, `make scan-chains scan-shift` |
 | Signal layers | M1 to M7 | M2 to M7 for signals; no shape or via above M7 in the layout or the hand-off GDS | closure-1, floorplan checks; `make handoff` |
-| DRC, LVS, router rules | clean | DRC 3 of 3 on 198 of the die's 986 windows, LVS 7 of 7, router rules not judged yet | closure-1, drc, lvs and routing |
-| Constraints: sdc, constrained, exceptions, clocks | pass | not judged yet (the audits run) | closure-1 |
+| DRC, LVS, router rules | clean | DRC 3 of 3 on 198 of the die's 986 windows, LVS 7 of 7, router rules 6 of 6 | closure-1, drc, lvs and routing |
+| Constraints: sdc, constrained, exceptions, clocks | pass | pass: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16 (port skew, clock slew, trees in both modes) | closure-1 |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlist | closure-1, `make x-check x-check-netlist` |
-| Verdict | SIGNOFF PASS | not printed yet | closure-1 |
+| Verdict | SIGNOFF PASS | `SIGNOFF PASS srlu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; the project's scripts passed on the same build | closure-1 |
 
 ## What is closed and what is open
 
-Closed so far by closure-1: every check that it has printed, and every target in the table above that those checks judge. Open:
+Closed by closure-1: every check of the sign-off, and every target in the table above. Open, none of which the sign-off judges as failing:
 
-- The rest of closure-1 (routing, the four constraint checks, goals and the record), then release 1.0 in its own whole run with `--release`, since a release run compares its figures with `runs/signoff.csv` and cannot also write it.
+- Release 1.0 waits for its own whole run with `--release` (above).
 - `make equivalence`, the project's own equivalence job, ended inconclusive on the final netlist (34,602 registers without a partner; the tree step copies each clock gate among its loads, the likely reason, not looked into further). The job serves the synthesized and placed netlists, which CI proves; the final netlist's equivalence stands on the sign-off's equiv and rtl checks, and rtl notes that 27 of its 129,381 compare points rest on 20,000 random cycles.
 - The RTL differs from the interface specification in one case: an L2 fetch loaded while the ports are closed for an MMU reset is counted as outstanding, so the invalidate-all of that reset marks it stale and the word is fetched once more (`model/README.rst`). Only one fetch and its latency are lost; there is no bench case for it.
 - The pipeline's protocol model has no resets or tickets; the message model holds both (`model/README.rst`).
@@ -64,7 +64,7 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks of the lock, the design description, the bench, coverage and mutants, then the four-state reset check on the RTL, the induction proof of the miss table's invariants, synthesis, the same check on the synthesized netlist, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
 
-`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 20 minutes on 8 threads. Give it `SIGNOFF_CORES=6`: in closure-1 the sign-off's own process peaked at 21.2 GB and each timing or audit session at 4.2 to 4.8 GB, which six slots fit in the machine's 47 GB. Every check but the constraint audits was done within two hours in closure-1 (slack at 74 minutes, DRC at 116); the two audits started 78 minutes in, once the DRC windows had freed their slots, ran side by side and took about two hours a pass, so a whole run takes about five and a half hours. Start it at once in a fresh session. A release run is `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`; it compares its figures with `runs/signoff.csv`, which `SIGNOFF_FLAGS=--record` writes in a run of its own.
+`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes about 20 minutes on 8 threads. Give it `SIGNOFF_CORES=6`: in closure-1 the sign-off's own process peaked at 21.2 GB and each timing or audit session at 4.2 to 4.8 GB, which six slots fit in the machine's 47 GB. In closure-1 most checks were done within two hours (slack at 74 minutes, DRC at 116); the two constraint audits started 78 minutes in, ran side by side and ended after 3 hours 48 minutes (`shift`) and 4 hours 9 minutes (`func`), and the router-rule check, whose tiles take four threads each, ran its last 15 tiles one at a time once the `shift` audit had ended. The verdict came 5 hours 47 minutes after the sign-off began, so a whole run takes about six and a quarter hours. Start it at once in a fresh session. A release run is `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`; it compares its figures with `runs/signoff.csv`, which `SIGNOFF_FLAGS=--record` writes in a run of its own.
 
 | Command | What it does |
 |---|---|
