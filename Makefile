@@ -3,6 +3,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export TMPDIR ?= /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+
+# CPU sets
+# A job is pinned to a span of CPUs. On a machine with fewer CPUs the span
+# starts at 0 and ends at the last one.
+cpu_span = $(shell n=$$(nproc); first=$$(( $(1) + $(2) <= n ? $(1) : 0 )); \
+	last=$$(( first + $(2) <= n ? first + $(2) - 1 : n - 1 )); echo $$first-$$last)
 
 # Content stamps
 # A stamp is rewritten only when the contents of its files change, so a
@@ -15,7 +22,7 @@ content_stamp = $(shell mkdir -p build/stamps; \
 
 LOOKUP_SLOTS ?= 2
 SIGNOFF_CONFIG = signoff/srlu.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
 include flow/tech/tech.mk
 include tools/tools.mk
@@ -31,12 +38,13 @@ help:
 	@echo "make bench           the testbench's runs in Verilator"
 	@echo "make model           the protocol models (outside CI)"
 	@echo "make prove           the miss table's invariants proved by induction"
+	@echo "make tech            the seven-layer technology files in build/tech"
 	@echo "make synth           synthesis into build/synth"
 	@echo "make layout-ci       the flow through detailed placement, with its checks"
-	@echo "make equivalence     the synthesized netlist proved equal to the RTL"
+	@echo "make equivalence     the synthesized netlist, or the one that EQ_NETLIST names, proved equal to the RTL"
 	@echo "make layout-final    the flow to the routed database, DEF, netlist and GDS"
 	@echo "make layout-reports  clock tree, grid tracks, floorplan, SLVT share and picture of the final layout"
-	@echo "make handoff         the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
+	@echo "make handoff         the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, chain order) in build/handoff"
 	@echo "make handoff-arcs    the models' port arcs beside the whole sign-off's flat timing"
 	@echo "make scan-chains     the chain report on the final database"
 	@echo "make scan-shift      the shift simulation through every chain of the final netlist"
@@ -84,14 +92,14 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@echo "Rebuilding every result and running the whole sign-off"
 	$(MAKE) --no-print-directory layout-final
-	@failed=""; \
-	for target in $(SIGNOFF_SCRIPTS); do \
+	@rm -f build/signoff.failed
+	@for target in $(SIGNOFF_SCRIPTS); do \
 	    echo "=== $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	echo "=== sign-off"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
+	    $(MAKE) --no-print-directory $$target || echo $$target >> build/signoff.failed; \
+	done
+	@echo "=== sign-off"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo signoff >> build/signoff.failed
+	@if [ -s build/signoff.failed ]; then echo "Failed:" $$(cat build/signoff.failed); exit 1; fi; \
 	echo "Every script and the sign-off passed"
 
 clean:

@@ -2,7 +2,7 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
-LAYOUT_CPUS ?= 0-7
+LAYOUT_CPUS ?= $(call cpu_span,0,8)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/srlu_func.sdc
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/srlu/base
