@@ -2,7 +2,7 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_NETLIST ?= build/synth/srlu.v
-CHECK_CPUS ?= 12-13
+CHECK_CPUS ?= $(call cpu_span,12,2)
 XCHECK_DIR ?= build/checks/xcheck
 XCHECK_SEEDS ?= 1 2 3
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)

@@ -5,7 +5,7 @@ SCAN_DB ?= $(NETLIST:.v=.odb)
 SCAN_DIR ?= build/scan/check
 SCAN_EXPECTED ?= $(SCAN_DIR)/chains.txt
 SCAN_THREADS ?= 4
-SCAN_CPUS ?= 0-3
+SCAN_CPUS ?= $(call cpu_span,0,4)
 SCAN_MARGIN ?= 64
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS = $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v)) $(KIT_MODEL_DIR)/empty.v

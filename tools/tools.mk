@@ -24,7 +24,7 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 LOOKUP_SLOTS ?= 2
 SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 8
-SYNTH_CPUS ?= 0-7
+SYNTH_CPUS ?= $(call cpu_span,0,8)
 SYNTH_NETLIST = $(SYNTH_DIR)/srlu.v
 
 .PHONY: synth
