@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who worked from the specification and the plan alone. Each finding below
+The plan was reviewed before design work, apart from its writing and from the
+specification and the plan alone. Each finding below
 comes with a case that fails under the plan as it stood. The plan was fixed as
 the table states, and the last column names the test or run that covers the
 case. Bench runs are named by their ``+test`` plusarg. "Passes" means that the
@@ -212,10 +212,10 @@ Second review
 -------------
 
 The plan, with the interface specification and finding 13, was reviewed a
-second time in the same way, by reviewers who had no part in it. They gave
-five cases, and each held against the text as it stood. The first had already
-been fixed by finding 13 in the RTL and the interface specification, although
-the plan's own text still allowed it. The other four changed the invalidate,
+second time in the same way. The review gave five cases, and each held
+against the text as it stood. The first had already been fixed by finding 13
+in the RTL and the interface specification, although the plan's own text still
+allowed it. The other four changed the invalidate,
 reset and link rules of the interface specification. Those rules were decided
 after the protocol models were first checked. The message model now checks all
 of them but the tickets held across a core reset, which neither model holds.

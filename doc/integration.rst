@@ -39,7 +39,9 @@ shape on V7, M8, V8 or M9.
        the pins on their edges and layers, and obstructions over M1 to M7
    * - Liberty
      - Timing model of the block at each corner: ``srlu_slow.lib`` (SS,
-       0.63 V, 100 C), ``srlu_typical.lib`` (TT) and ``srlu_fast.lib`` (FF)
+       0.63 V, 100 C), ``srlu_typical.lib`` (TT, 0.70 V, 25 C) and
+       ``srlu_fast.lib`` (FF, 0.77 V, 0 C). The macros' timing in all three
+       comes from the kit's typical view.
    * - Netlist
      - Verilog netlist of the final layout, for gate-level simulation and
        equivalence
@@ -50,7 +52,9 @@ shape on V7, M8, V8 or M9.
        TT and FF.
    * - SDC
      - The block's constraints, one file for each mode (``func`` and
-       ``shift``)
+       ``shift``). Both source the sign-off tool's ``sdc.tcl``
+       (``/opt/signoff/sdc.tcl``), which sets each budget's reference
+       register, so they can only be read where that tool is installed.
    * - Scan chains
      - ``srlu_scan_chains.txt``, the order of the flops in each chain
 
@@ -115,8 +119,9 @@ Port budgets
 ------------
 
 Each port's budget is an input or output delay, counted from the mean clock
-arrival at the block's registers of the port's clock, which sign-off measures
-on the built tree. In the Liberty views this shows as the block's clock
+arrival at the block's registers of the port's clock. On the built tree the
+constraints take it from the clock pin of the register whose arrival is
+nearest that mean, at every corner. In the Liberty views this shows as the block's clock
 insertion delay inside each arc, so the shader core balances its own tree
 against the arcs as they stand.
 
@@ -182,7 +187,9 @@ Clocks and resets
      - Active low, asynchronous at the pin, synchronized inside
 
 Both clocks must run during reset. Power-on must assert both resets together,
-and each reset must stay low for at least 8 cycles of each clock. Each reset
+and each reset must stay low for at least 8 cycles of each clock. Both resets
+may be low together only when no neighbour has a response outstanding to the
+block, as at power-on. Each reset
 is synchronized in its own domain and also reaches the other, and a port
 counts as in reset while either domain is. The interface specification gives
 the full rules (Resets); in short:
@@ -205,11 +212,15 @@ the full rules (Resets); in short:
      - Loads accepted before it are lost. The core generation bit toggles, so
        L1 returns, fills and MMU replies to requests made before it are
        accepted and dropped whenever they arrive; tickets whose L1 request was
-       handed over stay busy until their return arrives.
+       handed over stay busy until their return arrives. The map base and
+       enable return to 0, so the MMU must send them again.
    * - MMU reset alone
      - All ports pause, and no load is lost. Both two-clock queues are
        emptied, the cache is invalidated, and every lane waiting on an MMU
-       reply resolves as fault. The map base and enable keep their values.
+       reply resolves as fault. The map base and enable keep their values,
+       but the MMU must send again each ``SET_BASE`` and ``SET_ENABLE`` whose
+       ``mmu_rx`` handshake came less than 64 ``core_clk`` cycles before
+       ``mmu_rst_n`` fell, because the reset may have discarded it.
 
 The L1, the L2 and the MMU must go on answering requests made before a reset
 of the block, and the MMU must copy the link generation of each fault record
@@ -220,9 +231,9 @@ balanced tree from the pin in the centre of the north edge, rooted in the
 centre gap between the banks, with its buffers in the port bands and in the
 channels between the macros, and the SRAMs are clocked from its leaves with
 the registers around them. The ``mmu_clk`` tree is small and stays at the east
-end. Every port register lies within 5% of the core period of the mean clock
-arrival inside the block, and the port budgets in the plan are taken against
-that mean arrival. The Liberty views carry the block's clock insertion delay,
+end. Every port register lies within 5% of its clock's period (46.9 ps on
+``core_clk``, 62.5 ps on ``mmu_clk``) of that clock's mean arrival inside the
+block, and the port budgets in the plan are taken against that mean arrival. The Liberty views carry the block's clock insertion delay,
 so you balance the shader core's tree to it.
 
 Scan
@@ -261,12 +272,16 @@ the plan lists under Feed points: a 50 um pitch for each rail, in rows at 31,
 81 and 131 um above the core's lower edge, with 33 VDD bumps at x = 36.2 +
 50k um and 36 VSS bumps at x = 11.2 + 50k um from the core's west edge.
 
-The block's static drop is computed with ideal supplies at those feed points,
-and held within 3% of the supply on each rail (closure-1: 2.81% on VDD and 2.74% on VSS, both at
-the status table's supply pins). The
-shader core's own drop from its bumps to the feed points adds to the block's,
-so the two must share the 3%: the chip's distribution must keep its part
-below the margin that the block leaves.
+The block's static drop is computed at the typical corner (0.70 V, with the
+power of the bench's sustained workload) and with ideal supplies at those feed
+points, each bump feeding every M7 strap of its rail within 8 um of its
+centre (93 VDD and 96 VSS points). It is held within 3% of the supply on each
+rail. closure-1 read 2.81% on VDD (19.7 mV) and 2.74% on VSS (19.2 mV), both
+at the status table's supply pins. The shader core's own drop from its bumps to
+the feed points adds to the block's, so the two must share the 3%, and the
+chip's distribution must keep its part within the 0.19 points (1.3 mV) on VDD
+and 0.26 points (1.8 mV) on VSS that the block leaves. The drop was not
+computed at the slow corner, where 3% of 0.63 V is 18.9 mV.
 
 Macros
 ------
@@ -300,8 +315,9 @@ Each macro sits behind a wrapper in the RTL (``sram_256x128``, ``sram_256x64``,
 The kit gives the macros' Liberty at the typical corner only, and the block's
 constraints derate them by 10% at every corner. Every figure on a path into or
 out of a macro, in the block's sign-off and in the Liberty views, is therefore
-an estimate. So is the power that the drop rests on: the macros draw the
-powers that the specification estimates.
+an estimate. So is the power that the drop rests on. Sign-off counts each
+macro at the power that the specification estimates for it, on top of the
+clock power of its Liberty view, which comes to 3.0 to 6.8 mW a macro.
 
 Limits to know
 --------------
@@ -312,8 +328,17 @@ Limits to know
   typical-only views and estimated powers (Macros).
 - The sign-off's two constraint audits trace every port on its own, twice,
   and took 3 hours 48 minutes and 4 hours 9 minutes side by side in
-  closure-1, so a whole sign-off of the block takes about six and a quarter
-  hours.
+  closure-1, so the sign-off took 5 hours 47 minutes, and a whole
+  ``make signoff`` with its build about six and a quarter hours.
+- DRC ran on 198 of the die's 986 windows, which the sign-off draws, and
+  198,431 markers in 13 rules that the kit's stock blocks break too were not
+  judged. The kit has no LVS deck, so LVS traced the layout's metal and vias
+  to the cells' pins and extracted no device, and it has no antenna rules.
+- The final netlist's equivalence to the RTL leaves 27 of its 129,381
+  compare points to 20,000 cycles of random simulation.
+- After an MMU reset the block can fetch one map word from the L2 a second
+  time, which the interface specification does not allow for. Only the fetch
+  and its latency are lost.
 
 Status
 ------

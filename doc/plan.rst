@@ -693,10 +693,11 @@ coordinates for the frozen outline.
 IR budget
 ~~~~~~~~~
 
-The limit is 3% on each rail. At the slow corner's 0.63 V that is 18.9 mV, and
-both rails are held to it. Note that the sign-off command computes the drop at
-the typical corner's power and supply (0.70 V, where 3% is 21 mV) unless its
-configuration names another corner. The estimated macro powers add up to
+The limit is 3% on each rail. The sign-off command computes the drop at the
+typical corner's power and supply (0.70 V, where 3% is 21 mV) unless its
+configuration names another corner, and both rails are held to it there. At
+the slow corner's 0.63 V, 3% would be 18.9 mV, and the drop is not computed
+there. The estimated macro powers add up to
 4 x 2.0 + 4 x 1.2 + 6 x 1.6 + 2 x 0.8 = 24.0 mW. The power of the cells comes
 from the bench's workload on the routed netlist.
 
@@ -763,7 +764,7 @@ registers at the slow corner between 362.4 and 424.7 ps after the pin, 385.3
 ps on the mean, about 41% of the period, and the 8,339 port registers lie
 between -14.5 and +20.4 ps of that mean, inside sign-off's window of 46.9 ps.
 
-A hand-built trunk along the long axis was tried twice and not kept. The
+A scripted trunk along the long axis was tried twice and not kept. The
 first ran out of memory in the tree step. The second (trunk-2) put a root
 buffer by the pin, a drop through the centre gap and, in each port band, an
 H-tree along the long axis to 8 leaves, each 7 stages from the pin, fed 236
