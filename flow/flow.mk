@@ -39,7 +39,7 @@ LAYOUT_FLOW = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_H
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
-.PHONY: layout-place layout-final layout-reports layout-ci layout-image check-floorplan
+.PHONY: layout-place layout-final layout-reports layout-ci layout-image layout-picture check-floorplan
 
 # Link a platform with the seven-layer wire values
 # The flow reads setRC.tcl from the platform folder by a fixed name, so the
@@ -149,9 +149,17 @@ layout-reports: layout-final
 	LAYOUT_LIBS="$(strip $(LAYOUT_LIBS))" $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
 	@echo "Counting SLVT instances in the final netlist"
 	tclsh scripts/slvt_share.tcl $(LAYOUT_RESULTS)/6_final.v
+	@$(MAKE) --no-print-directory layout-picture
+
+# Draw the final layout
+# The small picture is the README's. It reads the DEF that layout-final left, and builds nothing.
+layout-picture:
 	@echo "Drawing the final layout"
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(abspath $(TECH_DIR))/asap7_tech_7m.lef \
 	LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/6_final.def LAYOUT_IMAGE=$(abspath $(LAYOUT_DIR))/srlu_final.png \
+	openroad -exit -no_init scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(abspath $(TECH_DIR))/asap7_tech_7m.lef LAYOUT_RESOLUTION=0.8 \
+	LAYOUT_DEF=$(abspath $(LAYOUT_RESULTS))/6_final.def LAYOUT_IMAGE=$(abspath $(LAYOUT_DIR))/srlu_final_small.png \
 	openroad -exit -no_init scripts/layout_image.tcl
 
 # Draw the placed design
