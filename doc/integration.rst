@@ -67,7 +67,7 @@ setup and 8 ps for hold on ``core_clk``, 35 ps and 8 ps on ``mmu_clk``) or its
 on-chip derates (5% early and late on cells and wires, 10% on the macros).
 ``make handoff-arcs`` sets one port of each interface beside the flat
 sign-off timing of the same port at the same corner. On the block's routed
-layout (closure-1) the models' input setup arcs are 32 to 44 ps smaller than
+layout (release 1.0) the models' input setup arcs are 32 to 44 ps smaller than
 the flat figures, their input hold arcs 26 to 62 ps smaller, and their clocks
 to output 4 to 34 ps earlier, the most at SS. Time the block at the shader
 core with your own uncertainty and derates on its arcs; where you do not,
@@ -81,7 +81,7 @@ The derivative has seven metal layers, M1 to M7, and the block uses all of
 them. Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 and M2
 carry the followpin rails, and the grid's straps take 22.1% of the M6 tracks
 and 24.4% of the M7 tracks over the core, as counted on the routed database
-(closure-1, ``make layout-reports``); the block's own signals use the rest. No
+(release 1.0, ``make layout-reports``); the block's own signals use the rest. No
 track over the block is left free, so shader-core wires must route around it,
 never over it. The abstract obstructs M1 to M7 over the whole core except at
 the pins.
@@ -244,7 +244,7 @@ In the ``shift`` mode the tester drives both clock ports together at 10 ns with
 mode. The 16 chains run from ``scan_in[k]`` on the west end to
 ``scan_out[k]`` on the east end. Chain k covers one slice of the long axis,
 the slices in order from west to east, and holds 2,578 to 2,580 flops
-(closure-1; 0.08% apart). In each chain the input-port registers come first,
+(release 1.0; 0.08% apart). In each chain the input-port registers come first,
 then the inner flops, then the output-port registers, each part in a
 serpentine over strips of eight rows. The hand-off's ``srlu_scan_chains.txt``
 lists every chain's flops in order from ``scan_in`` to ``scan_out``, with each
@@ -276,7 +276,7 @@ The block's static drop is computed at the typical corner (0.70 V, with the
 power of the bench's sustained workload) and with ideal supplies at those feed
 points, each bump feeding every M7 strap of its rail within 8 um of its
 centre (93 VDD and 96 VSS points). It is held within 3% of the supply on each
-rail. closure-1 read 2.81% on VDD (19.7 mV) and 2.74% on VSS (19.2 mV), both
+rail. Release 1.0 read 2.81% on VDD (19.7 mV) and 2.74% on VSS (19.2 mV), both
 at the status table's supply pins. The shader core's own drop from its bumps to
 the feed points adds to the block's, so the two must share the 3%, and the
 chip's distribution must keep its part within the 0.19 points (1.3 mV) on VDD
@@ -322,14 +322,15 @@ clock power of its Liberty view, which comes to 3.0 to 6.8 mW a macro.
 Limits to know
 --------------
 
-- The block's whole sign-off printed SIGNOFF PASS in closure-1; the README
-  gives that run, what stays open and the state of release 1.0.
+- Release 1.0's whole sign-off printed SIGNOFF PASS; the README gives that
+  run and what stays open.
 - Paths through the macros and the block's static drop rest on the macros'
   typical-only views and estimated powers (Macros).
 - The sign-off's two constraint audits trace every port on its own, twice,
-  and took 3 hours 48 minutes and 4 hours 9 minutes side by side in
-  closure-1, so the sign-off took 5 hours 47 minutes, and a whole
-  ``make signoff`` with its build about six and a quarter hours.
+  and took 3 hours 19 minutes and 3 hours 40 minutes side by side in
+  release 1.0, so the sign-off took 5 hours 4 minutes, and a whole
+  ``make signoff`` with its build 5 hours 24 minutes (closure-1's took
+  about six and a quarter hours).
 - DRC ran on 198 of the die's 986 windows, which the sign-off draws, and
   198,431 markers in 13 rules that the kit's stock blocks break too were not
   judged. The kit has no LVS deck, so LVS traced the layout's metal and vias
@@ -343,6 +344,7 @@ Limits to know
 Status
 ------
 
-The hand-off views come from the routed database of the last whole sign-off
-run, closure-1, which printed SIGNOFF PASS. The README's table gives every
-target against its figure and the run that gave it.
+Release 1.0 is commit 0613328. Its hand-off views were built by ``make
+handoff`` from the routed database of its own whole sign-off run, which
+printed SIGNOFF PASS. The README's table gives every target against its
+figure and the run that gave it.
