@@ -717,7 +717,7 @@ resource. Where the order is free, your testbench must accept either outcome.
        latency changes.
    * - Ticket reuse
      - A ticket is freed at the writeback handshake and can go to a load
-       accepted in the next cycle. The old load's L1 return has already
+       accepted two cycles after it. The old load's L1 return has already
        arrived, and the two cannot be confused.
    * - A core reset alone and an L1 request that the L1 still holds
      - The ticket stays busy across the reset and any further resets. The

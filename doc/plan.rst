@@ -176,11 +176,11 @@ One writeback of 1,024 bits (128 B) per cycle gives 128 B x 1.0667 GHz =
 136.5 GB/s against the required 136 GB/s, a margin of 0.4%. The return path
 must therefore take one return per cycle.
 
-A ticket is held for 8 cycles up to the L1 request handshake, for the L1's
-latency L, for 3 cycles from the L1 return to the writeback handshake and for
-1 cycle to return to the free list. At one load per cycle, 12 + L tickets are in
-use. With 64 tickets, full rate holds for L up to 52 cycles. Beyond that the
-rate falls to 64 / (12 + L) loads per cycle.
+A ticket is held for 7 cycles up to the L1 request handshake, for the L1's
+latency L, for 3 cycles from the L1 return to the writeback handshake and for 2
+cycles until a load can take it again. At one load per cycle, 12 + L tickets
+are in use. With 64 tickets, full rate holds for L up to 52 cycles. Beyond that
+the rate falls to 64 / (12 + L) loads per cycle.
 
 Memories
 --------
