@@ -628,8 +628,8 @@ M7.
      - 24 in 90 tracks, 26.7%
    * - M5
      - vertical
-     - 0.12 um over the SRAMs, 0.312 um over the two register files
-     - 2.4 um over the SRAMs, 1.2 um over the two register files
+     - 0.12 um over the SRAMs, 0.408 um over the two register files
+     - 2.4 um over the SRAMs, 1.08 um over the two register files
      - not limited
 
 A track counts as used by the grid when a minimum-width wire on it would
