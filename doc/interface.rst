@@ -558,12 +558,12 @@ eight miss table entries, and the entry sends one fetch to the L2 at
 
 with ``l2req_id`` = {core generation bit, entry}. All lanes of all loads that
 need the word while the entry is in use wait on the same entry. At most one
-fetch is outstanding for each word and for each miss table entry, whatever the
-generation, so the L2 never holds two fetches with the same ``l2req_id`` bits 2
-to 0 and can return fills in any order. When the fill arrives the word is
-installed in the cache and the waiting lanes are replayed. A waiting load
-counts as replayed once its replay pass has left C6 after the fill, and the
-entry is freed when each load that waited on it has been replayed.
+fetch is outstanding for each miss table entry, whatever the generation, and
+for each word within one generation, so the L2 never holds two fetches with the
+same ``l2req_id`` bits 2 to 0 and can return fills in any order. When the fill
+arrives the word is installed in the cache and the waiting lanes are replayed.
+A waiting load counts as replayed once its replay pass has left C6 after the
+fill, and the entry is freed when each load that waited on it has been replayed.
 
 The miss table sends at most one fetch every two cycles, and ``l2req_valid``
 is low for at least one cycle after each handshake. Fills and invalidates reach
