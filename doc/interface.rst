@@ -827,15 +827,16 @@ synchronized first.
 Power-on
 ~~~~~~~~
 
-Power-on asserts both resets. Whenever both domains are in reset at once, the
-unit is set as at power-on. The core generation bit and the link generation
-are cleared, every ticket is free, no miss table entry is held for a fill, and
-the miss table, the cache, both two-clock queues and the registers are empty
-or at their reset values. The cache's valid bits are flip-flops cleared by the
-reset, so no lookup can hit on what the tag and data SRAMs held before, and
-every word is fetched before its first use. A response still owed from before
-such a reset could be taken for a new one, which is why both resets may be low
-together only when no response is outstanding.
+Power-on asserts both resets. Whenever both reset pins are low at the same
+rising edge of ``core_clk``, the unit is set as at power-on. The core
+generation bit and the link generation are cleared, every ticket is free, no
+miss table entry is held for a fill, and the miss table, the cache, both
+two-clock queues and the registers are empty or at their reset values. The
+cache's valid bits are flip-flops cleared by the reset, so no lookup can hit on
+what the tag and data SRAMs held before, and every word is fetched before its
+first use. A response still owed from before such a reset could be taken for a
+new one, which is why both resets may be low together only when no response is
+outstanding.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -278,7 +278,8 @@ generation that travels in fault records and their replies. A response of an
 old generation is accepted and dropped. One bit cannot tell two core resets
 apart, so a ticket or miss table entry whose L1 return or fill is still owed is
 held across a core reset alone until that response has arrived and been
-dropped. Only power-on, with both resets low together, clears these marks.
+dropped. Only a power-on reset, with both reset pins low at the same rising
+edge of ``core_clk``, clears these marks.
 
 Stage registers are clock gated by their valid and stall conditions through
 ``clock_gate``, whose test enable is ``scan_en``.
