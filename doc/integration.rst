@@ -201,8 +201,11 @@ the full rules (Resets); in short:
    * - Event
      - What the block does
    * - Either reset pin falls
-     - Within 6 cycles of each port's clock every valid and ready that the
-       block drives is low, and stays low while either domain is in reset.
+     - From the seventh rising edge of each port's clock after the pin falls,
+       every valid and ready that the block drives is low, and it stays low
+       while either domain is in reset. A transfer at one of the first six
+       edges is either not made or has the outcome of a transfer made just
+       before the reset.
    * - Both pins high again
      - ``mmu_rx_ready`` and the core domain's readies rise within 100
        ``core_clk`` cycles, once both domains are out of reset;

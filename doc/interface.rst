@@ -813,11 +813,11 @@ synchronized first.
    * - Event
      - Rule
    * - Either reset pin falls
-     - Within 6 cycles of each port's clock, all valids and readies that the
-       unit drives are low, and known even when the simulation started from
-       unknown state. A transfer in that window is either not made or
-       has the outcome that the reset gives to a transfer made just before
-       it.
+     - From the seventh rising edge of each port's clock after the pin falls,
+       every valid and ready that the unit drives is low, and known even when
+       the simulation started from unknown state. A transfer at one of the
+       first six edges is either not made or has the outcome of a transfer
+       made just before the reset.
    * - Both pins high again
      - ``mmu_rx_ready`` and the core domain's readies rise only once both
        domains are out of reset, within 100 ``core_clk`` cycles, and
