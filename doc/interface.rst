@@ -647,6 +647,7 @@ to the second, so a handshake at edge n followed by one at edge n + 8 is
      - at most 8
    * - ``return_latency_cycles``
      - L1 return handshake to writeback handshake, with ``wb_ready`` held high
+       from the L1 return handshake to the writeback handshake
      - at most 4
    * - ``hit_warps_per_cycle``
      - Request handshakes per cycle, sustained, under the condition below
