@@ -223,7 +223,10 @@ the full rules (Resets); in short:
        reply resolves as fault. The map base and enable keep their values,
        but the MMU must send again each ``SET_BASE`` and ``SET_ENABLE`` whose
        ``mmu_rx`` handshake came less than 64 ``core_clk`` cycles before
-       ``mmu_rst_n`` fell, because the reset may have discarded it.
+       ``mmu_rst_n`` fell, or while it was low, because the reset may have
+       discarded it. Each ``SET_BASE`` sent again must be followed by
+       ``INVAL_ALL``, because words fetched between the reset's
+       invalidate-all and the new ``SET_BASE`` come from the old base.
 
 The L1, the L2 and the MMU must go on answering requests made before a reset
 of the block, and the MMU must copy the link generation of each fault record

@@ -780,8 +780,11 @@ testbench's models must keep to them too.
    * - MMU
      - After an MMU domain reset, sends again each ``SET_BASE`` and
        ``SET_ENABLE`` whose ``mmu_rx`` handshake came less than 64
-       ``core_clk`` cycles before ``mmu_rst_n`` fell, because the reset may
-       have discarded it.
+       ``core_clk`` cycles before ``mmu_rst_n`` fell, or while it was low,
+       because the reset may have discarded it. Follows each ``SET_BASE``
+       that it sends again with ``INVAL_ALL``, because the words fetched
+       between the reset's invalidate-all and the new ``SET_BASE`` come from
+       the old base.
    * - Clocks
      - Both clocks run during reset and while the other domain is in reset.
    * - Resets
