@@ -786,7 +786,7 @@ testbench's models must keep to them too.
        between the reset's invalidate-all and the new ``SET_BASE`` come from
        the old base.
    * - Clocks
-     - Both clocks run during reset and while the other domain is in reset.
+     - Both clocks run at all times outside the shift mode.
    * - Resets
      - Power-on asserts both resets together. A reset is held low for at least
        8 cycles of each clock.
