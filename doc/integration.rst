@@ -188,7 +188,8 @@ Clocks and resets
 
 Both clocks must run at all times outside the shift mode. Power-on must
 assert both resets together, and each reset must stay low for at least 8
-cycles of each clock. Both resets
+cycles of each clock. A reset pin, once high, must stay high for at least 8
+cycles of each clock before it falls again. Both resets
 may be low together only when no neighbour has a response outstanding to the
 block, as at power-on. Each reset
 is synchronized in its own domain and also reaches the other, and a port

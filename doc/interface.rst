@@ -789,7 +789,8 @@ testbench's models must keep to them too.
      - Both clocks run at all times outside the shift mode.
    * - Resets
      - Power-on asserts both resets together. A reset is held low for at least
-       8 cycles of each clock.
+       8 cycles of each clock. A reset pin, once high, stays high for at least
+       8 cycles of each clock before it falls again.
    * - Resets
      - Both resets are low together only when no neighbour has a response
        outstanding to the unit, as at power-on.
