@@ -1591,8 +1591,9 @@ module srlu_tb;
   `include "second_review_cases.svh"
   `include "coverage_cases.svh"
   `include "slot_cases.svh"
+  `include "hit_latency_cases.svh"
 
-  // Sustained hits, which give the throughput figures and the activity for power
+  // Sustained hits, which give the throughput figures and the activity for power, then hits beside replays
   task automatic run_workload();
     word_t pool[4][$];
     word_t all_words[$];
@@ -1644,7 +1645,6 @@ module srlu_tb;
              l1_answer_max);
     $display("FIGURE hit_warps_per_cycle %0.3f", hit_rate);
     $display("FIGURE return_gbps %0.1f", return_rate * 128.0 / core_period_ns);
-    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE return_latency_cycles %0d", return_latency_max);
 
     // Mark the sustained window for the power run
@@ -1652,8 +1652,14 @@ module srlu_tb;
     $display("FIGURE sustained_to_ns %0.1f", sustained_to_ns);
     if (hit_rate < 1.0) bench_error($sformatf("hit throughput %0.3f warps per cycle, below 1", hit_rate));
     if (return_rate * 128.0 / core_period_ns < 136.0) bench_error("return bandwidth below 136 GB/s");
-    if (hit_latency_max > 8) bench_error($sformatf("hit latency %0d cycles, above 8", hit_latency_max));
     if (return_latency_max > 4) bench_error($sformatf("return latency %0d cycles, above 4", return_latency_max));
+    $display("workload: sustained hits reached the L1 within %0d cycles", hit_latency_max);
+
+    // Time one-pass hits beside loads that replay, which the hit latency figure covers too
+    workload_mixed_hits(pool[0], pool[1]);
+    workload_parked_release(pool[0], pool[1]);
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    if (hit_latency_max > 8) bench_error($sformatf("hit latency %0d cycles, above 8", hit_latency_max));
   endtask
 
   // Misses, fills and evictions over a pool larger than a set holds
