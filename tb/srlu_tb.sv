@@ -1591,6 +1591,7 @@ module srlu_tb;
   `include "second_review_cases.svh"
   `include "coverage_cases.svh"
   `include "slot_cases.svh"
+  `include "offer_cases.svh"
 
   // Sustained hits, which give the throughput figures and the activity for power
   task automatic run_workload();
@@ -2011,6 +2012,7 @@ module srlu_tb;
       "double_reset": run_double_reset();
       "random": run_random();
       "slots": run_slots();
+      "offer": run_offer();
       default: fail_now($sformatf("no run named %s", name));
     endcase
   endtask
@@ -2044,7 +2046,7 @@ module srlu_tb;
 
     // Split the run into parts and run each through one call, since every call of a task is compiled anew
     case (test_name)
-      "mmu_reset": parts = '{"mmu_reset", "coverage"};
+      "mmu_reset": parts = '{"mmu_reset", "coverage", "offer"};
       "review": parts = '{"first_review", "protocol", "slots"};
       "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset"};
       default: parts = '{test_name};
