@@ -296,6 +296,7 @@ module srlu_tb;
   int l2_latency_max;
   int l2_requests[word_t];
   int l2_fills[word_t];
+  bit l2_fill_held[word_t];
   int absent_fills[longint];
   int fault_records_for[longint];
   int l2_peak_outstanding;
@@ -971,16 +972,20 @@ module srlu_tb;
     l2_queue.push_back(entry);
   endfunction
 
-  // Answer fetches in any order once due
+  // Answer fetches in any order once due, except those of words a case holds back
+  function automatic bit l2_fill_due(l2_request entry);
+    return entry.due <= cycle && !l2_fill_held.exists(entry.word);
+  endfunction
+
   function automatic l2_request pick_l2_fill();
     int ready_count;
     int choice;
     ready_count = 0;
-    foreach (l2_queue[i]) if (l2_queue[i].due <= cycle) ready_count++;
+    foreach (l2_queue[i]) if (l2_fill_due(l2_queue[i])) ready_count++;
     if (ready_count == 0) return null;
     choice = $urandom % ready_count;
     foreach (l2_queue[i]) begin
-      if (l2_queue[i].due <= cycle) begin
+      if (l2_fill_due(l2_queue[i])) begin
         if (choice == 0) begin
           l2_request entry;
           entry = l2_queue[i];
