@@ -1596,6 +1596,7 @@ module srlu_tb;
   `include "second_review_cases.svh"
   `include "coverage_cases.svh"
   `include "slot_cases.svh"
+  `include "entry_hold_cases.svh"
 
   // Sustained hits, which give the throughput figures and the activity for power
   task automatic run_workload();
@@ -2016,6 +2017,7 @@ module srlu_tb;
       "double_reset": run_double_reset();
       "random": run_random();
       "slots": run_slots();
+      "entry_hold": run_entry_hold();
       default: fail_now($sformatf("no run named %s", name));
     endcase
   endtask
@@ -2051,7 +2053,8 @@ module srlu_tb;
     case (test_name)
       "mmu_reset": parts = '{"mmu_reset", "coverage"};
       "review": parts = '{"first_review", "protocol", "slots"};
-      "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset"};
+      "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset",
+                                  "entry_hold"};
       default: parts = '{test_name};
     endcase
     foreach (parts[i]) run_part(parts[i]);
