@@ -296,6 +296,7 @@ module srlu_tb;
   int l2_latency_max;
   int l2_requests[word_t];
   int l2_fills[word_t];
+  bit l2_fill_held[word_t];
   int absent_fills[longint];
   int fault_records_for[longint];
   int l2_peak_outstanding;
@@ -971,16 +972,20 @@ module srlu_tb;
     l2_queue.push_back(entry);
   endfunction
 
-  // Answer fetches in any order once due
+  // Answer fetches in any order once due, except those of words a case holds back
+  function automatic bit l2_fill_due(l2_request entry);
+    return entry.due <= cycle && !l2_fill_held.exists(entry.word);
+  endfunction
+
   function automatic l2_request pick_l2_fill();
     int ready_count;
     int choice;
     ready_count = 0;
-    foreach (l2_queue[i]) if (l2_queue[i].due <= cycle) ready_count++;
+    foreach (l2_queue[i]) if (l2_fill_due(l2_queue[i])) ready_count++;
     if (ready_count == 0) return null;
     choice = $urandom % ready_count;
     foreach (l2_queue[i]) begin
-      if (l2_queue[i].due <= cycle) begin
+      if (l2_fill_due(l2_queue[i])) begin
         if (choice == 0) begin
           l2_request entry;
           entry = l2_queue[i];
@@ -1593,6 +1598,7 @@ module srlu_tb;
   `include "slot_cases.svh"
   `include "hit_latency_cases.svh"
   `include "offer_cases.svh"
+  `include "entry_hold_cases.svh"
 
   // Sustained hits, which give the throughput figures and the activity for power, then hits beside replays
   task automatic run_workload();
@@ -2019,6 +2025,7 @@ module srlu_tb;
       "random": run_random();
       "slots": run_slots();
       "offer": run_offer();
+      "entry_hold": run_entry_hold();
       default: fail_now($sformatf("no run named %s", name));
     endcase
   endtask
@@ -2054,7 +2061,8 @@ module srlu_tb;
     case (test_name)
       "mmu_reset": parts = '{"mmu_reset", "coverage", "offer"};
       "review": parts = '{"first_review", "protocol", "slots"};
-      "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset"};
+      "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset",
+                                  "entry_hold"};
       default: parts = '{test_name};
     endcase
     foreach (parts[i]) run_part(parts[i]);
