@@ -16,6 +16,7 @@ module coalescer #(
     input  wire [15:0]     pass_dest,
     input  wire [1535:0]   pass_addr,
     input  wire [31:0]     pass_lookup,
+    input  wire [3:0]      pass_skip,
 
     // bank lookup launch
     input  wire [3:0]      bank_busy,
@@ -63,6 +64,7 @@ module coalescer #(
 
     reg           c2_valid;
     reg           c2_first;
+    reg  [3:0]    c2_skip;
     reg  [5:0]    c2_ticket;
     reg  [5:0]    c2_warp;
     reg  [15:0]   c2_dest;
@@ -157,6 +159,7 @@ module coalescer #(
 
     always @(posedge c2_clk) begin
         c2_first  <= pass_first;
+        c2_skip   <= pass_skip;
         c2_ticket <= pass_ticket;
         c2_warp   <= pass_warp;
         c2_dest   <= pass_dest;
@@ -168,10 +171,11 @@ module coalescer #(
     end
 
     // Grant slots in lane order
-    // A bank under maintenance takes no slot. Its lanes stay uncovered and replay later.
+    // A bank under maintenance takes no slot. Its lanes stay uncovered and replay later. A replay also skips the
+    // banks whose words found the miss table full in its last pass, so that the words it waits on get their slots.
     // The map enable is applied here rather than in C1, to keep it off the lane search.
     always @(*) begin
-        available = {4{c2_valid & cfg_map_enable}} & c2_found & ~bank_busy;
+        available = {4{c2_valid & cfg_map_enable}} & c2_found & ~bank_busy & ~c2_skip;
         for (bank = 0; bank < 4; bank = bank + 1) begin
             ahead = 0;
             for (other = 0; other < 4; other = other + 1) begin

@@ -22,10 +22,11 @@ module miss_table (
     input  wire [103:0]    alloc_word,
     output reg  [3:0]      alloc_found,
     output reg  [11:0]     alloc_entry,
-    output reg  [7:0]      alloc_state,
+    input  wire [3:0]      c6_looked_up,
+    output reg  [7:0]      looked_entries,
 
     // entry state for resolve and the replay queue
-    output reg  [7:0]      entry_pending,
+    output reg  [7:0]      entry_held,
     output reg  [7:0]      entry_filled,
     output reg  [7:0]      entry_error,
     output reg             table_free,
@@ -97,7 +98,6 @@ module miss_table (
     reg  [3:0]    fill_id       [0:1];
     reg  [63:0]   fill_data     [0:1];
 
-    reg  [1:0]    slot_state;
     reg  [7:0]    free_left;
     reg  [7:0]    allocate_onehot [0:3];
     reg  [7:0]    free_onehot [0:3];
@@ -126,6 +126,7 @@ module miss_table (
     wire          request_held_next;
     wire          request_sent;
     wire          request_load;
+    wire          request_offer;
     wire          fault_take;
     wire          reply_take;
 
@@ -133,7 +134,7 @@ module miss_table (
     always @(*) begin
         table_free = 1'b0;
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            entry_pending[entry] = (state[entry] == PENDING) | (state[entry] == FAULT);
+            entry_held[entry]    = (state[entry] != FREE);
             entry_filled[entry]  = (state[entry] == FILLED);
             entry_error[entry]   = (state[entry] == ERROR);
             table_free = table_free | ((state[entry] == FREE) & ~outstanding[entry]);
@@ -187,23 +188,14 @@ module miss_table (
     always @(*) begin
         alloc_found = 4'd0;
         alloc_entry = 12'd0;
-        alloc_state = 8'd0;
         allocated = 8'd0;
         rank = 2'd0;
         for (slot = 0; slot < 4; slot = slot + 1) begin
             found = 1'b0;
-            slot_state = SLOT_WAIT;
             for (entry = 0; entry < 8; entry = entry + 1) begin
                 if ((state[entry] != FREE) & (word[entry] == alloc_word[26 * slot +: 26])) begin
                     found = 1'b1;
                     alloc_entry[3 * slot +: 3] = entry[2:0];
-                    if (state[entry] == FILLED) begin
-                        slot_state = SLOT_HIT;
-                    end else if (state[entry] == ERROR) begin
-                        slot_state = SLOT_ERROR;
-                    end else begin
-                        slot_state = SLOT_WAIT;
-                    end
                 end
             end
             allocate_onehot[slot] = 8'd0;
@@ -216,15 +208,25 @@ module miss_table (
                     end
                 end
                 found = |allocate_onehot[slot];
-                slot_state = SLOT_WAIT;
             end
             alloc_found[slot] = alloc_valid[slot] & found;
-            alloc_state[2 * slot +: 2] = slot_state;
             allocated = allocated | allocate_onehot[slot];
         end
     end
 
-    // Release entries whose waiters have each replayed once
+    // Mark the entries whose words the pass at C6 looked up
+    always @(*) begin
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            looked_entries[entry] = 1'b0;
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (c6_looked_up[slot] & (state[entry] != FREE) & (word[entry] == alloc_word[26 * slot +: 26])) begin
+                    looked_entries[entry] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Release entries whose waiters have each taken the outcome
     always @(*) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             releasing[entry] = ((state[entry] == FILLED) | (state[entry] == ERROR)) & ~waited_entries[entry];
@@ -362,6 +364,8 @@ module miss_table (
                 end
             end else if (request_load & (request_entry == entry[2:0])) begin
                 request_owed[entry] <= 1'b0;
+                outstanding[entry] <= ports_open;
+            end else if (request_offer & (l2req_id[2:0] == entry[2:0])) begin
                 outstanding[entry] <= 1'b1;
             end else if (fault_take & (fault_entry == entry[2:0])) begin
                 record_owed[entry] <= 1'b0;
@@ -392,8 +396,10 @@ module miss_table (
     end
 
     // Send L2 requests from a register
-    // A held request stays while the ports are closed for an MMU reset, and goes out when they open again.
+    // A held request stays while the ports are closed for an MMU reset, and goes out when they open again. It counts
+    // as outstanding from its first cycle on the port, so an invalidate before that leaves it as it is.
     assign request_held_next = request_load | (request_held & ~request_sent);
+    assign request_offer     = request_held & ~l2req_valid & ports_open;
 
     always @(posedge clk) begin
         if (core_reset) begin

@@ -14,7 +14,7 @@ module replay_queue (
     input  wire [31:0]     park_unresolved,
     input  wire [31:0]     park_resident,
     input  wire [7:0]      park_wait,
-    input  wire            park_full,
+    input  wire [3:0]      park_full,
     input  wire            leave_valid,
     input  wire [5:0]      leave_ticket,
 
@@ -28,6 +28,7 @@ module replay_queue (
     input  wire            may_park,
     output wire            c6_oldest,
     output wire [31:0]     c6_resident,
+    output wire [7:0]      c6_wait,
 
     // miss table
     input  wire [7:0]      entry_filled,
@@ -36,12 +37,14 @@ module replay_queue (
     output reg  [7:0]      waited_entries,
 
     // replay into C1
+    input  wire            rp_hold,
     output reg             rp_valid,
     output reg  [5:0]      rp_ticket,
     output reg  [5:0]      rp_warp,
     output reg  [15:0]     rp_dest,
     output wire [1535:0]   rp_addr,
-    output reg  [31:0]     rp_lookup
+    output reg  [31:0]     rp_lookup,
+    output reg  [3:0]      rp_skip
 );
 
     integer index;
@@ -55,7 +58,7 @@ module replay_queue (
     wire [31:0]   unresolved [0:63];
     wire [31:0]   resident   [0:63];
     wire [7:0]    wait_on    [0:63];
-    wire [63:0]   full;
+    wire [3:0]    full       [0:63];
 
     // Row i marks the entries that parked before entry i, and those of them that hold the same warp.
     wire [63:0]   older      [0:63];
@@ -80,6 +83,7 @@ module replay_queue (
     reg  [63:0]   insert_older_warp;
     wire          sram_write;
     wire          p1_hold;
+    wire          p1_advance;
     wire          pick_enable;
     wire          sram_enable;
     wire [5:0]    sram_address;
@@ -97,7 +101,7 @@ module replay_queue (
     reg  [31:0]   stage_unresolved;
     reg  [31:0]   stage_resident;
     reg  [7:0]    stage_wait;
-    reg           stage_full;
+    reg  [3:0]    stage_full;
     wire [63:0]   entry_clk;
     wire          order_clk;
 
@@ -128,8 +132,10 @@ module replay_queue (
     // load that issues after all has only written its own row.
     assign sram_write  = (c6_valid & c6_first & |warp_match) | may_park;
 
-    // A write takes the address SRAMs, so a read waiting in P1 holds and no new pick is made.
-    assign p1_hold     = p1_valid & sram_write;
+    // A write takes the address SRAMs, so a read waiting in P1 holds and no new pick is made. A read also holds
+    // while the request port keeps C1 for a request that has waited.
+    assign p1_hold     = p1_valid & (sram_write | rp_hold);
+    assign p1_advance  = p1_valid & ~sram_write & ~rp_hold;
     assign pick_enable = ~p1_hold;
 
     // Register the ready bits for the next pick
@@ -141,7 +147,7 @@ module replay_queue (
             head[index] = ~|(settled & older_warp[index]);
             blocked[index] = |(settled & older_warp[index] & ~picked);
             if (|unresolved[index]) begin
-                condition[index] = ~|(wait_on[index] & ~arrived) & (|wait_on[index] | ~full[index] | table_free);
+                condition[index] = ~|(wait_on[index] & ~arrived) & (|wait_on[index] | ~|full[index] | table_free);
             end else begin
                 condition[index] = ~blocked[index];
             end
@@ -238,7 +244,7 @@ module replay_queue (
             reg  [31:0]   unresolved_field;
             reg  [31:0]   resident_field;
             reg  [7:0]    wait_field;
-            reg           full_field;
+            reg  [3:0]    full_field;
 
             always @(posedge entry_clk[entry]) begin
                 warp_field       <= stage_warp;
@@ -300,6 +306,7 @@ module replay_queue (
     // A load that is not yet queued is younger than every queued load of its warp.
     assign c6_oldest   = c6_first ? ~|warp_match : head[c6_ticket];
     assign c6_resident = resident[c6_ticket];
+    assign c6_wait     = wait_on[c6_ticket];
 
     // Hold miss entries that a queued load still waits on
     // An entry being written from the stage is counted by the stage's waits alone. Its own field is not written yet at
@@ -346,20 +353,24 @@ module replay_queue (
     endgenerate
 
     // Drive the replay into C1 from P2
+    // A replay that waits on entries skips the banks whose words found the table full in its last pass. Otherwise
+    // those words could take every slot while the table stays full of entries that only this load's other words
+    // would free.
     always @(posedge clk) begin
         if (core_reset) begin
             rp_valid <= 1'b0;
         end else begin
-            rp_valid <= p1_valid & ~sram_write;
+            rp_valid <= p1_advance;
         end
     end
 
     always @(posedge clk) begin
-        if (p1_valid & ~sram_write) begin
+        if (p1_advance) begin
             rp_ticket <= p1_ticket;
             rp_warp   <= warp[p1_ticket];
             rp_dest   <= dest[p1_ticket];
             rp_lookup <= unresolved[p1_ticket];
+            rp_skip   <= |wait_on[p1_ticket] ? full[p1_ticket] : 4'd0;
         end
     end
 

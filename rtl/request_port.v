@@ -35,6 +35,8 @@ module request_port (
     input  wire [15:0]     rp_dest,
     input  wire [1535:0]   rp_addr,
     input  wire [31:0]     rp_lookup,
+    input  wire [3:0]      rp_skip,
+    output wire            rp_hold,
 
     // pass entering C1
     output wire            pass_valid,
@@ -43,7 +45,8 @@ module request_port (
     output wire [5:0]      pass_warp,
     output wire [15:0]     pass_dest,
     output wire [1535:0]   pass_addr,
-    output wire [31:0]     pass_lookup
+    output wire [31:0]     pass_lookup,
+    output wire [3:0]      pass_skip
 );
 
     integer index;
@@ -231,6 +234,11 @@ module request_port (
         end
     end
 
+    // Hold the next replay for a request that has already waited a cycle
+    // A request waits at most one cycle in the request register or the skid, so that a one-pass load keeps the
+    // 8-cycle hit path. Both terms come from registers, to keep the request inputs off the replay pick.
+    assign rp_hold = skid_valid | (request_valid & rp_valid);
+
     // Let a replay pass ahead of the held request
     assign pass_valid  = rp_valid | request_valid;
     assign pass_first  = ~rp_valid;
@@ -239,5 +247,6 @@ module request_port (
     assign pass_dest   = rp_valid ? rp_dest : request_dest;
     assign pass_addr   = rp_valid ? rp_addr : request_addr;
     assign pass_lookup = rp_valid ? rp_lookup : request_mask;
+    assign pass_skip   = rp_valid ? rp_skip : 4'd0;
 
 endmodule

@@ -22,16 +22,18 @@ module resolve (
     input  wire            core_generation,
 
     // miss table state and C6 allocation
-    input  wire [7:0]      entry_pending,
+    input  wire [7:0]      entry_held,
     output reg  [3:0]      alloc_valid,
     output wire [103:0]    alloc_word,
     input  wire [3:0]      alloc_found,
     input  wire [11:0]     alloc_entry,
-    input  wire [7:0]      alloc_state,
+    output wire [3:0]      looked_up,
+    input  wire [7:0]      looked_entries,
 
     // replay queue
     input  wire            c6_oldest,
     input  wire [31:0]     c6_resident,
+    input  wire [7:0]      c6_wait,
     output wire            park_valid,
     output wire            park_first,
     output wire [5:0]      park_ticket,
@@ -40,7 +42,7 @@ module resolve (
     output wire [31:0]     park_unresolved,
     output wire [31:0]     park_resident,
     output reg  [7:0]      park_wait,
-    output wire            park_full,
+    output wire [3:0]      park_full,
     output wire            may_park,
     output wire            leave_valid,
     output wire [5:0]      leave_ticket,
@@ -95,11 +97,12 @@ module resolve (
     end
 
     assign alloc_word = c6_slot_word;
+    assign looked_up  = {4{c6_valid & cfg_map_enable}} & c6_slot_valid;
 
     // Decide each slot from its C3 result and the table as it stands now
-    // Only a hit or an error at C3 resolves a slot. A slot that waited or missed at C3 waits on its entry while that is
-    // PENDING or FAULT, and otherwise replays at once and finds the entry's new state at C3. This keeps the miss table
-    // off the lane status and issue logic.
+    // Only a hit or an error at C3 resolves a slot. A slot that waited or missed at C3 waits on its entry whatever
+    // the entry's state now, so that the entry is held until a later pass takes its word or error at C3. This keeps
+    // the miss table off the lane status and issue logic.
     always @(*) begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
             slot_resolved[slot] = 1'b0;
@@ -116,11 +119,11 @@ module resolve (
                 end
                 SLOT_WAIT: begin
                     entry = c6_slot_entry[3 * slot +: 3];
-                    slot_wait_onehot[slot][entry] = entry_pending[entry];
+                    slot_wait_onehot[slot][entry] = entry_held[entry];
                 end
                 default: begin
                     entry = alloc_entry[3 * slot +: 3];
-                    slot_wait_onehot[slot][entry] = alloc_found[slot] & (alloc_state[2 * slot +: 2] == SLOT_WAIT);
+                    slot_wait_onehot[slot][entry] = alloc_found[slot];
                 end
             endcase
             if (~c6_slot_valid[slot]) begin
@@ -131,13 +134,18 @@ module resolve (
         end
     end
 
-    // Note a word that found the table full
-    assign park_full = cfg_map_enable & |(alloc_valid & ~alloc_found);
+    // Note the slots whose words found the table full
+    assign park_full = {4{cfg_map_enable}} & alloc_valid & ~alloc_found;
 
     // Collect the entries this pass waits on
+    // A replay keeps its earlier waits on entries whose words got no slot in this pass, because a bank under
+    // maintenance or the slot limit kept their lanes from the lookup.
     always @(*) begin
         park_wait = 8'd0;
         if (cfg_map_enable) begin
+            if (~c6_first) begin
+                park_wait = c6_wait & ~looked_entries;
+            end
             for (slot = 0; slot < 4; slot = slot + 1) begin
                 park_wait = park_wait | slot_wait_onehot[slot];
             end

@@ -199,7 +199,11 @@ module srlu #(
     wire [11:0]     c6_slot_entry;
 
     // back end wires
-    wire [7:0]      entry_pending;
+    wire [7:0]      entry_held;
+    wire [3:0]      looked_up;
+    wire [7:0]      looked_entries;
+    wire [7:0]      c6_wait;
+    wire            rp_hold;
     wire [7:0]      entry_filled;
     wire [7:0]      entry_error;
     wire [7:0]      waited_entries;
@@ -207,7 +211,6 @@ module srlu #(
     wire [103:0]    alloc_word;
     wire [3:0]      alloc_found;
     wire [11:0]     alloc_entry;
-    wire [7:0]      alloc_state;
     wire            c6_oldest;
     wire [31:0]     c6_resident;
     wire            park_valid;
@@ -219,7 +222,9 @@ module srlu #(
     wire [31:0]     park_unresolved;
     wire [31:0]     park_resident;
     wire [7:0]      park_wait;
-    wire            park_full;
+    wire [3:0]      park_full;
+    wire [3:0]      rp_skip;
+    wire [3:0]      pass_skip;
     wire            table_free;
     wire            leave_valid;
     wire [5:0]      leave_ticket;
@@ -274,13 +279,16 @@ module srlu #(
         .rp_dest            (rp_dest),
         .rp_addr            (rp_addr),
         .rp_lookup          (rp_lookup),
+        .rp_skip            (rp_skip),
+        .rp_hold            (rp_hold),
         .pass_valid         (pass_valid),
         .pass_first         (pass_first),
         .pass_ticket        (pass_ticket),
         .pass_warp          (pass_warp),
         .pass_dest          (pass_dest),
         .pass_addr          (pass_addr),
-        .pass_lookup        (pass_lookup)
+        .pass_lookup        (pass_lookup),
+        .pass_skip          (pass_skip)
     );
 
     // C1 and C2 coalescer
@@ -298,6 +306,7 @@ module srlu #(
         .pass_dest       (pass_dest),
         .pass_addr       (pass_addr),
         .pass_lookup     (pass_lookup),
+        .pass_skip       (pass_skip),
         .bank_busy       (bank_busy),
         .lookup_enable   (lookup_enable),
         .lookup_set      (lookup_set),
@@ -511,14 +520,16 @@ module srlu #(
         .c6_slot_entry    (c6_slot_entry),
         .cfg_map_enable   (cfg_map_enable),
         .core_generation  (core_generation),
-        .entry_pending    (entry_pending),
+        .entry_held       (entry_held),
         .alloc_valid      (alloc_valid),
         .alloc_word       (alloc_word),
         .alloc_found      (alloc_found),
         .alloc_entry      (alloc_entry),
-        .alloc_state      (alloc_state),
+        .looked_up        (looked_up),
+        .looked_entries   (looked_entries),
         .c6_oldest        (c6_oldest),
         .c6_resident      (c6_resident),
+        .c6_wait          (c6_wait),
         .park_valid       (park_valid),
         .park_first       (park_first),
         .park_ticket      (park_ticket),
@@ -567,16 +578,19 @@ module srlu #(
         .may_park         (may_park),
         .c6_oldest        (c6_oldest),
         .c6_resident      (c6_resident),
+        .c6_wait          (c6_wait),
         .entry_filled     (entry_filled),
         .entry_error      (entry_error),
         .table_free       (table_free),
         .waited_entries   (waited_entries),
+        .rp_hold          (rp_hold),
         .rp_valid         (rp_valid),
         .rp_ticket        (rp_ticket),
         .rp_warp          (rp_warp),
         .rp_dest          (rp_dest),
         .rp_addr          (rp_addr),
-        .rp_lookup        (rp_lookup)
+        .rp_lookup        (rp_lookup),
+        .rp_skip          (rp_skip)
     );
 
     // Miss table
@@ -598,8 +612,9 @@ module srlu #(
         .alloc_word       (alloc_word),
         .alloc_found      (alloc_found),
         .alloc_entry      (alloc_entry),
-        .alloc_state      (alloc_state),
-        .entry_pending    (entry_pending),
+        .c6_looked_up     (looked_up),
+        .looked_entries   (looked_entries),
+        .entry_held       (entry_held),
         .entry_filled     (entry_filled),
         .entry_error      (entry_error),
         .table_free       (table_free),
