@@ -28,6 +28,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Fanout
+# The kit's Liberty limits slew and capacitance but not fanout, so the block sets its own limit (Plan, Fanout).
+set_max_fanout 32 [current_design]
+
 # Hold scan_en high, which selects the scan input of every flip-flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
