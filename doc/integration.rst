@@ -209,10 +209,11 @@ the full rules (Resets); in short:
        edges is either not made or has the outcome of a transfer made just
        before the reset.
    * - Both pins high again
-     - ``mmu_rx_ready`` and the core domain's readies rise within 100
-       ``core_clk`` cycles, once both domains are out of reset;
-       ``req_ready`` also waits for a free ticket. The first transfer on each
-       port after that is handled normally.
+     - The reset holds ``mmu_rx_ready`` and the core domain's readies low
+       until both domains are out of reset, at most 100 ``core_clk`` cycles
+       after both pins are high. From then on each ready is low only for the
+       conditions in the port tables of the interface specification. The
+       first transfer on each port after that is handled normally.
    * - Core reset alone
      - Loads accepted before it are lost. The core generation bit toggles, so
        L1 returns, fills and MMU replies to requests made before it are
@@ -345,9 +346,6 @@ Limits to know
   to the cells' pins and extracted no device, and it has no antenna rules.
 - The final netlist's equivalence to the RTL leaves 27 of its 129,381
   compare points to 20,000 cycles of random simulation.
-- After an MMU reset the block can fetch one map word from the L2 a second
-  time, which the interface specification does not allow for. Only the fetch
-  and its latency are lost.
 
 Status
 ------

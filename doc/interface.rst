@@ -101,7 +101,9 @@ Request in
      - out
      - 1
      - core
-     - The unit can take a load (a ticket is free and the unit is out of reset)
+     - The unit can take a load. Low during a reset, while no ticket is free,
+       and in the cycle after a load is taken while a replay pass holds the
+       load before it out of C1 (never in two cycles running for that reason)
    * - ``req_addr``
      - in
      - 1536
@@ -233,7 +235,8 @@ L1 return in
      - out
      - 1
      - core
-     - The unit takes it
+     - The unit takes it. Low during a reset, and while the return path is
+       full because ``wb_ready`` is low
    * - ``l1ret_data``
      - in
      - 1024
@@ -292,7 +295,8 @@ L2 map port
      - out
      - 1
      - core
-     - The unit takes the answer
+     - The unit takes the answer. Low during a reset, and while two fills wait
+       behind a bank update that is still pending
    * - ``l2fill_data``
      - in
      - 64
@@ -346,7 +350,8 @@ MMU link
      - out
      - 1
      - mmu
-     - The unit takes it
+     - The unit takes it. Low during a reset, and while the inbound queue is
+       full
    * - ``mmu_rx_data``
      - in
      - 64
@@ -562,8 +567,11 @@ fetch is outstanding for each miss table entry, whatever the generation, and
 for each word within one generation, so the L2 never holds two fetches with the
 same ``l2req_id`` bits 2 to 0 and can return fills in any order. When the fill
 arrives the word is installed in the cache and the waiting lanes are replayed.
-A waiting load counts as replayed once its replay pass has left C6 after the
-fill, and the entry is freed when each load that waited on it has been replayed.
+A load holds each entry that it waits on until one of its passes has taken the
+entry's word or error for its lanes at C3. A pass in which those lanes get no
+lookup slot, or which looked the word up before the entry was filled or turned
+to error, leaves the load waiting on the entry, and the load replays at once.
+The entry is freed once it is filled or in error and no load holds it.
 
 The miss table sends at most one fetch every two cycles, and ``l2req_valid``
 is low for at least one cycle after each handshake. Fills and invalidates reach
@@ -573,7 +581,9 @@ the banks in the order in which the miss table accepted them.
 When the miss table is full, a lane that needs a new entry stays unresolved.
 If its load waits on no other entry, it makes its next lookup pass once an
 entry is free. A load that waits on entries makes its next pass once all of
-them have been filled or have failed. This changes only the latency.
+them have been filled or have failed. In that pass the banks whose words found
+the table full get no slot, so that the words that the load waits on are
+looked up. This changes only the latency.
 
 Absent map pages
 ~~~~~~~~~~~~~~~~
@@ -713,6 +723,11 @@ resource. Where the order is free, your testbench must accept either outcome.
        follow the change makes those words be fetched again from the new
        base. Loads accepted less than 64 cycles after the handshake of the
        ``INVAL_ALL`` can resolve from either base.
+   * - A replay pass and a new load at C1
+     - The replay goes first, but a load waits at most one cycle. After a
+       cycle in which a load waited, or while one is held in the skid
+       register, the next replay waits a cycle instead. Only the latency of
+       replays changes.
    * - A park write and a replay read on the address SRAMs
      - The park write goes first and the replay waits one cycle. Only the
        latency changes.
@@ -824,9 +839,10 @@ synchronized first.
        first six edges is either not made or has the outcome of a transfer
        made just before the reset.
    * - Both pins high again
-     - ``mmu_rx_ready`` and the core domain's readies rise only once both
-       domains are out of reset, within 100 ``core_clk`` cycles, and
-       ``req_ready`` also waits for a free ticket. The first transfer on each
+     - The reset holds ``mmu_rx_ready`` and the core domain's readies low
+       until both domains are out of reset, at most 100 ``core_clk`` cycles
+       after both pins are high. From then on each ready is low only for the
+       conditions that the port tables give it. The first transfer on each
        port after that is handled normally.
 
 Power-on

@@ -51,10 +51,11 @@ A map word that misses takes one of eight miss table entries, which sends one
 L2 fetch. The table is compared at C3 for lookups and again at C6 for
 allocation, so that loads in C4 to C6 join an entry allocated after their own
 C3. A fill is written into its bank and also held in the entry until each load
-waiting on it has been replayed once. Lookups compare against the miss table as
-well, so that a replayed lane cannot miss again on a word evicted in between. A
-word that missed at C3 and finds its entry in error at the C6 compare is not
-resolved in that pass, and its lanes resolve as fault on the next pass.
+waiting on it has taken it in a later pass. Lookups compare against the miss
+table as well, so that a replayed lane cannot miss again on a word evicted in
+between. A word that missed at C3 and finds its entry in error at the C6
+compare is not resolved in that pass, and its lanes resolve as fault on the
+next pass.
 
 An entry never has more than one L2 fetch in flight. When an invalidate finds
 its entry waiting for a fill, or for the MMU's reply to a fault record, the
@@ -154,7 +155,10 @@ ready bit in the same cycle (P0). The address SRAMs are read at the picked row
 (P1), and the replay enters C1 while C0 holds (P2). The address SRAMs have one
 port. A first pass that may park writes its addresses into its row at C6, from
 the C6 registers, whether or not it parks in the end. In a cycle with such a
-write, a read waiting in P1 waits a cycle and no new pick is made. The write
+write, a read waiting in P1 waits a cycle and no new pick is made. It also
+waits a cycle while C0 has a request in its skid register or one that has
+already waited a cycle for a replay, so that C0 holds a request for one cycle
+at most and a one-pass load keeps within the 8-cycle limit. The write
 enable is a simple condition (an uncovered lane, a slot that did not hit, C7
 full or an older load of the warp in the queue), so that the long C6 decision
 does not reach the six macros, which span most of the long axis.
@@ -367,6 +371,17 @@ budgets leave. That is 19.5 ps from the L1 return to the L1 request
 than nothing across the L2 port. All valids and readies that leave the block are
 therefore registered, and each input interface that can be stalled has one skid
 register.
+
+Fanout
+~~~~~~
+
+The kit's Liberty limits the slew and capacitance of every pin but sets no
+fanout limit, so both modes' constraints set a maximum fanout of 32 for the
+whole block. At the median input pin load of the kit's cells, 0.57 fF, 32 pins
+load a net by about 18 fF, which is below the 23 fF capacitance limit of the
+weakest drivers before any wire is counted. The layout's repair builds a buffer
+tree for every wider net. Release 1.0's final netlist, built without a limit,
+had 1,850 nets with more than 32 loads and none with more than 64.
 
 Technology
 ----------
