@@ -123,6 +123,7 @@ module miss_table (
     wire          fill_push;
     wire          fill_pop;
     reg           request_held;
+    reg           request_counted;
     wire          request_held_next;
     wire          request_sent;
     wire          request_load;
@@ -399,7 +400,7 @@ module miss_table (
     // A held request stays while the ports are closed for an MMU reset, and goes out when they open again. It counts
     // as outstanding from its first cycle on the port, so an invalidate before that leaves it as it is.
     assign request_held_next = request_load | (request_held & ~request_sent);
-    assign request_offer     = request_held & ~l2req_valid & ports_open;
+    assign request_offer     = request_held & ~request_counted & ports_open;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -408,6 +409,17 @@ module miss_table (
         end else begin
             request_held <= request_held_next;
             l2req_valid  <= request_held_next & ports_open;
+        end
+    end
+
+    // Mark the held request once it has been offered
+    always @(posedge clk) begin
+        if (core_reset) begin
+            request_counted <= 1'b0;
+        end else if (request_load) begin
+            request_counted <= ports_open;
+        end else if (request_offer) begin
+            request_counted <= 1'b1;
         end
     end
 

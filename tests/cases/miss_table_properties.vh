@@ -32,3 +32,11 @@
             end
         end
     end
+
+    // Hold a request that is not yet offered only for a pending entry without a fetch out
+    // The induction needs this to rule out an offer that would mark some other entry outstanding.
+    always @(*) begin
+        if (formal_started & request_held & ~request_counted) begin
+            assert ((state[l2req_id[2:0]] == PENDING) & ~outstanding[l2req_id[2:0]]);
+        end
+    end
