@@ -21,6 +21,7 @@ const
   INVAL_MARKS_FAULT_STALE: true;
   MMU_RESET_STEPS_LINK: true;
   MMU_RESET_INVALIDATES_ALL: true;
+  HOLD_UNTIL_TAKEN: true;
 
 type
   word_t: 0..WORDS-1;
@@ -86,10 +87,12 @@ type
 
   load_state_t: enum { IDLE, WAITING, DONE };
 
+  -- Load, with a model-only mark for a word whose entry it has waited on
   load_r: record
     state: load_state_t;
     word: word_t;
     entry: entry_t;
+    waited: boolean;
   end;
 
   bank_r: record
@@ -147,6 +150,7 @@ procedure clear_load(l: load_t);
 begin
   loads[l].state := IDLE;
   undefine loads[l].entry;
+  loads[l].waited := false;
 end;
 
 function waiter_count(e: entry_t): 0..LOADS;
@@ -414,6 +418,7 @@ begin
           entries[e].waiters[l] := true;
           loads[l].state := WAITING;
           loads[l].entry := e;
+          loads[l].waited := true;
         end;
         return;
       end;
@@ -422,6 +427,7 @@ begin
   found := false;
   for e: entry_t do
     if !found & entries[e].state = FREE & !entries[e].outstanding then
+      assert !loads[l].waited "second fetch of a word for a load that waited on it";
       found := true;
       entries[e].state := PENDING;
       entries[e].word := w;
@@ -435,6 +441,7 @@ begin
       entries[e].waiters[l] := true;
       loads[l].state := WAITING;
       loads[l].entry := e;
+      loads[l].waited := true;
     end;
   end;
 end;
@@ -489,6 +496,7 @@ ruleset l: load_t do
     lookup(l);
   end;
 
+  -- The replay takes the word or the error, and only then lets the entry go.
   rule "load replay"
     loads[l].state = WAITING
     & (entries[loads[l].entry].state = FILLED | entries[loads[l].entry].state = ERR)
@@ -496,10 +504,21 @@ ruleset l: load_t do
   var e: entry_t;
   begin
     e := loads[l].entry;
+    lookup(l);
+    assert loads[l].state = DONE "replay took neither word nor error";
     entries[e].waiters[l] := false;
+  end;
+
+  -- A replay whose bank is under maintenance gets no slot. It leaves the load waiting on its entry, so the rule
+  -- only changes the state when the wait is dropped.
+  rule "load replay without a slot"
+    !HOLD_UNTIL_TAKEN & loads[l].state = WAITING & maint_count > 0
+    & (entries[loads[l].entry].state = FILLED | entries[loads[l].entry].state = ERR)
+  ==>
+  begin
+    entries[loads[l].entry].waiters[l] := false;
     loads[l].state := IDLE;
     undefine loads[l].entry;
-    lookup(l);
   end;
 endruleset;
 

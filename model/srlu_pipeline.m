@@ -14,6 +14,7 @@ const
   PICKED_STAYS_QUEUED: true;
   KEEP_RESIDENT_MASK: true;
   FULL_WAITS_FOR_FREE: true;
+  HOLD_UNTIL_TAKEN: true;
 
 type
   load_t: 0..LOADS-1;
@@ -42,6 +43,7 @@ type
     resident: array [lane_t] of boolean;
     waits: array [entry_t] of boolean;
     full: boolean;
+    matched: array [word_t] of boolean;
     older: array [load_t] of boolean;
     ready: boolean;
   end;
@@ -194,8 +196,9 @@ begin
 end;
 
 -- Grant slots at C1 and C2
--- The first SLOTS distinct words in lane order get a slot, and lanes of other words stay uncovered.
-procedure grant_slot(s: stage_t);
+-- The first SLOTS distinct words in lane order get a slot, and lanes of other words stay uncovered. The word in a
+-- bank under maintenance takes no slot and leaves it to the next word.
+procedure grant_slot(s: stage_t; busy: 0..WORDS);
 var granted: array [word_t] of boolean;
 var count: 0..SLOTS;
 var w: word_t;
@@ -209,7 +212,7 @@ begin
     pipe[s].result[i] := R_NONE;
     if pipe[s].lookup[i] then
       w := word_of[pipe[s].load][i];
-      if !granted[w] & count < SLOTS then
+      if !granted[w] & count < SLOTS & w != busy then
         granted[w] := true;
         count := count + 1;
       end;
@@ -241,6 +244,9 @@ begin
             end;
           end;
         end;
+        if !pipe[s].first & pipe[s].result[i] = R_MISS then
+          assert !queue[pipe[s].load].matched[w] "replay misses on a word whose entry it waited on";
+        end;
       end;
     end;
   end;
@@ -250,9 +256,12 @@ end;
 procedure resolve(can_issue: boolean; var parked_first: boolean);
 var l: load_t;
 var w: word_t;
+var e: entry_t;
 var unresolved: array [lane_t] of boolean;
 var resident: array [lane_t] of boolean;
 var pass_resident: array [lane_t] of boolean;
+var looked: array [word_t] of boolean;
+var matched: array [word_t] of boolean;
 var waits: array [entry_t] of boolean;
 var full: boolean;
 var found: boolean;
@@ -275,12 +284,25 @@ begin
       resident[i] := queue[l].resident[i];
     end;
   end;
+  for v: word_t do
+    looked[v] := false;
+    if pipe[STAGES].first then
+      matched[v] := false;
+    else
+      matched[v] := queue[l].matched[v];
+    end;
+  end;
+  for i: lane_t do
+    if pipe[STAGES].lookup[i] & pipe[STAGES].covered[i] then
+      looked[word_of[l][i]] := true;
+    end;
+  end;
 
-  -- count this replay as the waiter's one pass
-  if !pipe[STAGES].first then
+  -- keep the waits on words that got no slot
+  if HOLD_UNTIL_TAKEN & !pipe[STAGES].first then
     for e: entry_t do
-      if queue[l].waits[e] then
-        entries[e].waiters[l] := false;
+      if queue[l].waits[e] & !looked[entries[e].word] then
+        waits[e] := true;
       end;
     end;
   end;
@@ -295,9 +317,13 @@ begin
         unresolved[i] := false;
         resident[i] := true;
         pass_resident[i] := true;
+        matched[w] := false;
       case R_WAIT:
-        if entries[pipe[STAGES].entry[i]].state = PENDING then
-          waits[pipe[STAGES].entry[i]] := true;
+        e := pipe[STAGES].entry[i];
+        assert entries[e].state != FREE & entries[e].word = w "entry matched at C3 is gone at C6";
+        matched[w] := true;
+        if HOLD_UNTIL_TAKEN | entries[e].state = PENDING then
+          waits[e] := true;
         end;
       case R_MISS:
         found := false;
@@ -306,7 +332,8 @@ begin
             if entries[e].state != FREE then
               if entries[e].word = w then
                 found := true;
-                waits[e] := entries[e].state = PENDING;
+                matched[w] := true;
+                waits[e] := HOLD_UNTIL_TAKEN | entries[e].state = PENDING;
               end;
             end;
           end;
@@ -319,6 +346,7 @@ begin
             for k: load_t do
               entries[e].waiters[k] := false;
             end;
+            matched[w] := true;
             waits[e] := true;
           end;
         end;
@@ -329,9 +357,11 @@ begin
       end;
     end;
   end;
+
+  -- mark the entries that the load now waits on
   for e: entry_t do
-    if waits[e] then
-      entries[e].waiters[l] := true;
+    if entries[e].state != FREE then
+      entries[e].waiters[l] := waits[e];
     end;
   end;
 
@@ -375,6 +405,7 @@ begin
   queue[l].resident := resident;
   queue[l].waits := waits;
   queue[l].full := full;
+  queue[l].matched := matched;
 end;
 
 ruleset position: 0..LOADS-1; second_word: word_t do
@@ -436,9 +467,10 @@ begin
 end;
 endruleset;
 
-ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean do
+ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean; busy: 0..WORDS do
   rule "clock"
     !(forall l: load_t do issued[l] endforall)
+    & (busy = WORDS | (p2 != LOADS & fill != ENTRIES))
     & (!request | next_arrival < LOADS)
     & (fill = ENTRIES | entries[fill].state = PENDING)
     & (!evict | exists w: word_t do bank[w] endexists)
@@ -517,7 +549,7 @@ ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean do
       c0 := LOADS;
     end;
     if enter != LOADS then
-      grant_slot(1);
+      grant_slot(1, busy);
     end;
     if hold then
       p2 := LOADS;
@@ -543,7 +575,7 @@ ruleset request: boolean; l1_ready: boolean; fill: 0..ENTRIES; evict: boolean do
       end;
     end;
 
-    -- release entries whose waiters have each replayed once
+    -- release filled entries that no load waits on
     for e: entry_t do
       if entries[e].state = FILLED then
         if forall k: load_t do !entries[e].waiters[k] endforall then
