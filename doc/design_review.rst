@@ -317,3 +317,119 @@ run them on the committed RTL.
        across two core resets), and the bench's check in every run that no
        ticket goes to the L1 while an earlier request with that ticket has
        not returned.
+
+Entry hold and replay priority
+------------------------------
+
+Bench cases on the RTL found two faults in the plan's rules: a miss table
+entry was freed once each waiting load had replayed, also after a pass that
+had not taken the entry's word or error, and a one-pass load could wait behind
+replays at C1 for longer than the hit limit allows. The new rules (Function,
+and the replay pick under Pipeline) were reviewed in the same way as the plan,
+from the requirements and the plan alone. The review gave the findings below.
+It also worked through these cases without a fault: an entry filled between a
+load's C3 and C6, a held word's bank under maintenance, loads over three and
+four words at two slots, the bank skip at two to four slots, an error or retry
+reply, a core reset alone, the replay share of C1 under a request every cycle,
+the ticket budget, and the fanout limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - All lanes of loads 1 to 5 wait on absent word W. The error reply
+       arrives while loads 3 to 5 are between C3, where the entry was FAULT,
+       and C6, where it is ERROR. Their pass resolves nothing and gives them
+       no wait, the entry is freed when loads 1 and 2 leave, and the replays
+       of loads 3 to 5 fetch W again. Their lanes come back 00 or 01, or a
+       second fault record goes out. A replay that meets a bank under
+       maintenance does the same.
+     - serious
+     - A load holds each entry that it waits on until one of its passes has
+       taken the entry's word or error at C3. A slot that waited or missed at
+       C3 waits on its entry whatever its state at C6, and a replay keeps
+       its earlier waits on entries whose words got no slot.
+     - Bench run ``test=second_review`` (entry hold: error reply among
+       streaming loads, fills and invalidates in the bank, a filled entry
+       and a second fill in its set). The pipeline and message models, whose
+       switch ``HOLD_UNTIL_TAKEN`` gives the second fetch.
+   * - 20
+     - A one-pass load waits in the request register while replays of other
+       warps take C1 in consecutive cycles, and reaches the L1 9 to 15 cycles
+       after its request handshake. With 37 loads released by one fill it
+       takes 44.
+     - serious
+     - The P1 read waits a cycle while a replay in P2 holds C0's request in
+       the same cycle or while the skid holds a request, so a request waits
+       one cycle at most. ``req_ready`` is low in the cycle after a load is
+       taken into the skid.
+     - Bench run ``test=workload`` (mixed phase and loads released by one
+       fill), which also gives ``hit_latency_cycles``.
+   * - 21
+     - Under the rule of finding 19, with two slots, load L has words in
+       banks 0, 1 and 2 in lane order. Bank 1 is under maintenance, so w0
+       finds the table full and w2 takes an entry. Once it is filled, every
+       pass of L gives the slots to w0 and w1, which find the table full,
+       and w2 is never looked up. Eight such loads hold all eight entries and
+       none is ever freed.
+     - moderate
+     - A load that waits on entries skips, in its next pass, the banks whose
+       words found the table full in its last pass.
+     - Bench run ``test=second_review`` (table full with held words).
+   * - 22
+     - The replay rule as first written tested whether a request had waited
+       in an earlier cycle. Two replays back to back then hold one request
+       for two cycles, and once the skid holds a request every cycle no
+       replay is read again.
+     - serious
+     - The condition is taken in the cycle in which the replay in P2 holds
+       the request, as the fix of finding 20 states, and the plan says so.
+     - Bench run ``test=workload`` (mixed phase, which ends only when every
+       replay has completed).
+   * - 23
+     - The plan said that no new pick is made only while a park writes the
+       address SRAMs. A read held in P1 for C0 with a new pick behind it
+       would lose one of the two.
+     - minor
+     - No new pick is made while a read waits in P1 for either reason.
+     - Every bench run's check that each load is written back.
+   * - 24
+     - The plan said that the stage table uses all 8 cycles, which leaves
+       none for a request that waits behind a replay.
+     - minor
+     - The stages take 7 cycles from handshake to handshake, and the eighth
+       is left for that wait.
+     - Bench run ``test=workload``.
+   * - 25
+     - A load whose lanes are all resolved, parked behind an older load of
+       its warp, keeps waits on filled entries that it has taken, while the
+       older loads wait for a free entry.
+     - moderate
+     - None needed. A slot that took a word or an error at C3 gives no wait,
+       and a pass that resolves every lane has looked up every word that the
+       load waited on, so it keeps no earlier wait.
+     - Bench runs ``test=review`` (gather pair) and ``test=second_review``
+       (full table).
+   * - 26
+     - A load whose waits have arrived is picked, and is ready again in the
+       next cycle while the entry is still held, so that two of its passes
+       are in flight.
+     - moderate
+     - None needed. A picked entry is not ready again until its pass has
+       parked, which the plan now states.
+     - Every bench run's check that no ticket goes to the L1 twice.
+   * - 27
+     - A filled entry that a load still holds ignores an invalidate of its
+       word, so later lookups take the old word from the entry. An entry
+       waiting on the MMU when the MMU domain resets waits for ever.
+     - serious
+     - None needed. The interface specification's Invalidates table sends a
+       filled entry back to fetching, and an MMU reset turns an entry that
+       waits on the MMU to error. The plan now names the filled case too.
+     - Bench runs ``test=invalidates`` and ``test=mmu_reset``.

@@ -40,7 +40,7 @@ A load parks in the replay queue when any lane is unresolved or when its warp
 already has a load there. An entry keeps its age from its first park until its
 load leaves for the L1. It is ready for a lookup pass when it has unresolved
 lanes and what it waits for has arrived, whatever its warp's other loads are
-doing. It is ready for its issue pass when all its lanes are resolved and all
+doing. A picked entry is not ready again until its pass has parked. It is ready for its issue pass when all its lanes are resolved and all
 older entries of its warp have been picked. A load goes to the L1 only as the
 oldest entry of its warp still in the queue, and otherwise parks again. Lanes
 resolved earlier keep their status in the status table, which is written on
@@ -50,8 +50,13 @@ every pass through a mask of the lanes resolved in that pass. Each entry keeps a
 A map word that misses takes one of eight miss table entries, which sends one
 L2 fetch. The table is compared at C3 for lookups and again at C6 for
 allocation, so that loads in C4 to C6 join an entry allocated after their own
-C3. A fill is written into its bank and also held in the entry until each load
-waiting on it has taken it in a later pass. Lookups compare against the miss
+C3. A fill is written into its bank and also held in the entry. A load holds
+each entry that it waits on until one of its passes has taken the entry's word
+or error at C3. At C6 a slot that waited or missed at C3 waits on its entry
+whatever the entry's state by then, and a replay keeps its earlier waits on the
+entries whose words got no slot in that pass, because a bank was under
+maintenance or the slot limit was reached. An entry is freed once it is filled
+or in error and no queued load waits on it. Lookups compare against the miss
 table as well, so that a replayed lane cannot miss again on a word evicted in
 between. A word that missed at C3 and finds its entry in error at the C6
 compare is not resolved in that pass, and its lanes resolve as fault on the
@@ -60,7 +65,8 @@ next pass.
 An entry never has more than one L2 fetch in flight. When an invalidate finds
 its entry waiting for a fill, or for the MMU's reply to a fault record, the
 entry is marked stale, drops that fill or reply when it arrives, and only then
-fetches the word again. An entry with a fetch outstanding is also kept from
+fetches the word again. An invalidate that finds its entry filled sends it back
+to fetching, and its waiters go on waiting. An entry with a fetch outstanding is also kept from
 reuse across a core reset alone until the fill has arrived. The L2 can
 therefore return fills in any order, and the 3-bit entry in ``l2req_id`` is
 never ambiguous.
@@ -68,7 +74,11 @@ never ambiguous.
 A load whose lanes find the table full, and that waits on no entry, is ready
 again once an entry is free. If such loads were ready at once, the oldest of
 them would take every pick, and the loads whose replays release the entries
-would starve.
+would starve. A load that finds the table full while it holds entries is ready
+once they have arrived, and its next pass gives no slot to the banks whose
+words found the table full. Otherwise its earlier words could take both slots
+in every pass, its held words would never be looked up, and a table full of
+such holders would never free an entry.
 
 Because the bank SRAMs have no write mask, a fill reads the set and writes it
 back with one way replaced in two adjacent cycles, and the bank takes no lookup
@@ -100,9 +110,12 @@ Pipeline
 --------
 
 The hit path may take at most 8 cycles from the request handshake to the L1
-request handshake, and the plan's stage table uses all 8. Work may move between
-stages, but no stage may be added. The bench measures the figure
-(``hit_latency_cycles``) on single-pass loads.
+request handshake. A load that enters C1 from the request register reaches
+the L1 request handshake 7 cycles after its request handshake, through the
+eight stages below, and the eighth cycle is left for a request that waits one
+cycle behind a replay at C1. Work may move between stages, but no stage may be
+added. The bench measures the figure (``hit_latency_cycles``) on single-pass
+loads, also while other loads replay.
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +168,11 @@ ready bit in the same cycle (P0). The address SRAMs are read at the picked row
 (P1), and the replay enters C1 while C0 holds (P2). The address SRAMs have one
 port. A first pass that may park writes its addresses into its row at C6, from
 the C6 registers, whether or not it parks in the end. In a cycle with such a
-write, a read waiting in P1 waits a cycle and no new pick is made. It also
-waits a cycle while C0 has a request in its skid register or one that has
-already waited a cycle for a replay, so that C0 holds a request for one cycle
-at most and a one-pass load keeps within the 8-cycle limit. The write
+write, a read waiting in P1 waits a cycle. It also waits a cycle while a
+replay in P2 holds C0's request out of C1 in the same cycle, or while C0's skid
+register holds a request, so that C0 holds a request for one cycle at most and
+a one-pass load keeps within the 8-cycle limit. In either case no new pick is
+made. The write
 enable is a simple condition (an uncovered lane, a slot that did not hit, C7
 full or an older load of the warp in the queue), so that the long C6 decision
 does not reach the six macros, which span most of the long axis.
