@@ -1599,6 +1599,7 @@ module srlu_tb;
   `include "hit_latency_cases.svh"
   `include "offer_cases.svh"
   `include "entry_hold_cases.svh"
+  `include "table_full_skip_cases.svh"
 
   // Sustained hits, which give the throughput figures and the activity for power, then hits beside replays
   task automatic run_workload();
@@ -2026,6 +2027,7 @@ module srlu_tb;
       "slots": run_slots();
       "offer": run_offer();
       "entry_hold": run_entry_hold();
+      "table_full_skip": run_table_full_skip();
       default: fail_now($sformatf("no run named %s", name));
     endcase
   endtask
@@ -2062,7 +2064,7 @@ module srlu_tb;
       "mmu_reset": parts = '{"mmu_reset", "coverage", "offer"};
       "review": parts = '{"first_review", "protocol", "slots"};
       "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset",
-                                  "entry_hold"};
+                                  "entry_hold", "table_full_skip"};
       default: parts = '{test_name};
     endcase
     foreach (parts[i]) run_part(parts[i]);
