@@ -1600,6 +1600,7 @@ module srlu_tb;
   `include "offer_cases.svh"
   `include "entry_hold_cases.svh"
   `include "table_full_skip_cases.svh"
+  `include "skip_ticket_cases.svh"
 
   // Sustained hits, which give the throughput figures and the activity for power, then hits beside replays
   task automatic run_workload();
@@ -2028,6 +2029,7 @@ module srlu_tb;
       "offer": run_offer();
       "entry_hold": run_entry_hold();
       "table_full_skip": run_table_full_skip();
+      "skip_ticket": run_skip_ticket();
       default: fail_now($sformatf("no run named %s", name));
     endcase
   endtask
@@ -2064,7 +2066,7 @@ module srlu_tb;
       "mmu_reset": parts = '{"mmu_reset", "coverage", "offer"};
       "review": parts = '{"first_review", "protocol", "slots"};
       "second_review": parts = '{"full_table", "refetch", "stale_cache", "link_generation", "double_reset",
-                                  "entry_hold", "table_full_skip"};
+                                  "entry_hold", "table_full_skip", "skip_ticket"};
       default: parts = '{test_name};
     endcase
     foreach (parts[i]) run_part(parts[i]);
