@@ -331,8 +331,10 @@ clock power of its Liberty view, which comes to 3.0 to 6.8 mW a macro.
 Limits to know
 --------------
 
-- Release 1.0's whole sign-off printed SIGNOFF PASS; the README gives that
-  run and what stays open.
+- Release 1.0's whole sign-off printed SIGNOFF PASS, and every figure and
+  view in these notes is release 1.0's. The current commit changes the RTL
+  and the constraints, and its whole run has not yet printed SIGNOFF PASS;
+  the README gives both runs and what stays open.
 - Paths through the macros and the block's static drop rest on the macros'
   typical-only views and estimated powers (Macros).
 - The sign-off's two constraint audits trace every port on its own, twice,
@@ -352,5 +354,6 @@ Status
 
 Release 1.0 is commit 0613328. Its hand-off views were built by ``make
 handoff`` from the routed database of its own whole sign-off run, which
-printed SIGNOFF PASS. The README's table gives every target against its
-figure and the run that gave it.
+printed SIGNOFF PASS. The current commit has no hand-off views yet. The
+README's table gives every target against its figure and the run that gave
+it.
