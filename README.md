@@ -4,7 +4,7 @@ Hirundo-SRL is the sparse-residency load unit (`srlu`) of a 96-core GPU, one uni
 
 ![Placement density of repairs-1's routed layout over 4 um bins, with the 16 macros in dark red](runs/srlu_final_small.png)
 
-The current design is that of commit 8761503 (RTL and constraints), and it is not yet signed off. Its whole run, repairs-1, was `make layout-final` and then `signoff run signoff/srlu.toml -j 6` in a clean checkout of 8761503 with an empty build folder and the locked limits in `signoff/`, with the project's own scripts run beside the sign-off on the same build. It printed `SIGNOFF FAIL srlu (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults`. Every check that judges the design passed. The record check failed because three figures moved with the design from those that closure-1 had recorded in `runs/signoff.csv`: `bench_cycles` (4,729 against 3,280, since the workload run gained its mixed phase), `bench_hit_latency_cycles` (8 against 7, now measured beside loads that replay) and `synth_cells` (140,884 against 134,810). A later `signoff run --record --only` renewed those figures (Runs, Repairs-1), so the next whole run is the one that can give SIGNOFF PASS. The project's scripts passed on repairs-1's build: the floorplan checks (30 of 30), the SLVT share, the grid tracks, the scan chain report and the shift simulation through all 16 chains, and the four-state checks on the RTL and the synthesized netlist. The bench gained two cases after 8761503, and the bench, coverage, mutant and netlist simulation checks passed again with them on repairs-1's netlists. The printed lines are in `runs/repairs-1_signoff.txt` and `runs/repairs-1_scripts.txt`.
+The current design is that of commit 8761503 (RTL and constraints), and it is not yet signed off. Its whole run, repairs-1, was `make layout-final` and then `signoff run signoff/srlu.toml -j 6` in a clean checkout of 8761503 with an empty build folder and the locked limits in `signoff/`, with the project's own scripts run beside the sign-off on the same build. It printed `SIGNOFF FAIL srlu (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults`. Every check that judges the design passed. The record check failed because three figures moved with the design from those that closure-1 had recorded in `runs/signoff.csv`: `bench_cycles` (4,729 against 3,280, since the workload run gained its mixed phase), `bench_hit_latency_cycles` (8 against 7, now measured beside loads that replay) and `synth_cells` (140,884 against 134,810). A later `signoff run --record --only` renewed those figures (Runs, Repairs-1). The next whole run, repairs-3 (a clean checkout of ba8df4d, whose RTL and constraints are those of 8761503), passed every check that printed, the constraint audits and LVS included, but was stopped by hand while its router-rule check ran, so it gave no verdict (Runs, Repairs-3). The project's scripts passed on repairs-1's build: the floorplan checks (30 of 30), the SLVT share, the grid tracks, the scan chain report and the shift simulation through all 16 chains, and the four-state checks on the RTL and the synthesized netlist. The bench gained two cases after 8761503, and the bench, coverage, mutant and netlist simulation checks passed again with them on repairs-1's netlists. The printed lines are in `runs/repairs-1_signoff.txt` and `runs/repairs-1_scripts.txt`.
 
 Release 1.0 is commit 0613328, the last design that a whole run signed off (`SIGNOFF PASS srlu: 29 passed`, Runs, Release 1.0). Since then the RTL holds a miss table entry until every waiting load has taken its word or error, keeps one-pass loads within the 8-cycle hit limit while other loads replay, and counts an L2 fetch as outstanding from its first offer, and both modes' constraints limit fanout to 32. The block is one flat level, so there is no timing across a hierarchy.
 
@@ -42,18 +42,18 @@ Every figure is from repairs-1, the whole run of commit 8761503 above, and from 
 | DRC, LVS, router rules | clean | DRC 3 of 3 on 198 of the die's 986 windows, LVS 7 of 7, router rules 6 of 6 | repairs-1, drc, lvs and routing |
 | Constraints: sdc, constrained, exceptions, clocks | pass | pass: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16 (port skew, clock slew, trees in both modes) | repairs-1 |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlist | repairs-1, `make x-check x-check-netlist` |
-| Verdict | SIGNOFF PASS | not yet: `SIGNOFF FAIL srlu (not signed off): 28 passed; failed: record`, the record since renewed; the project's scripts passed on the same build | repairs-1 |
+| Verdict | SIGNOFF PASS | not yet: `SIGNOFF FAIL srlu (not signed off): 28 passed; failed: record`, the record since renewed; repairs-3 passed every check that printed and was stopped before routing, goals and record printed | repairs-1; repairs-3 |
 
 ## What is closed and what is open
 
 Closed by repairs-1: every check of the sign-off that judges the design, and every target in the table above but the verdict. Open:
 
-- The verdict. Repairs-1 failed only its record check, on figures that moved with the design, and the record has been renewed since. A whole run of the current commit must still print SIGNOFF PASS. It has not been run yet.
-- `make equivalence`, the project's own equivalence job, ended inconclusive on release 1.0's final netlist: 34,602 registers found no partner, because the tree step copies each of the 99 clock gates among its loads and most copies take their enable and clock through buffers of their own (Team tools, Equivalence). It was not run on repairs-1's final netlist. The job proves the synthesized and placed netlists, as CI does, and the final netlist's equivalence stands on the sign-off's equiv and rtl checks, which repairs-1 proved at every compare point.
+- The verdict. Repairs-1 failed only its record check, on figures that moved with the design, and the record has been renewed since. Repairs-3 passed 27 checks, all that printed, and was stopped by hand while the router-rule check ran; routing, goals and record have no result on this layout. A whole run of the current commit must still print SIGNOFF PASS, and it needs about five and a half hours from the sign-off's start (Runs, Repairs-3).
+- `make equivalence`, the project's own equivalence job, ended inconclusive on release 1.0's final netlist: 34,602 registers found no partner, because the tree step copies each of the 99 clock gates among its loads and most copies take their enable and clock through buffers of their own (Team tools, Equivalence). On the current final netlist (built by repairs-2 and repairs-3 to the same MD5 sum) it ended inconclusive again, with 39,264 registers unpaired. The job proves the synthesized and placed netlists, as CI does, and the final netlist's equivalence stands on the sign-off's equiv and rtl checks, which repairs-1 proved at every compare point.
 - Neither protocol model checks an entry that turns from FAULT to ERROR between a load's C3 and C6. The pipeline model has no MMU and the message model no pipeline stages, and the bench's entry hold case covers it. The pipeline's model also has no resets or tickets; the message model holds both (Protocol models).
 - Figures on paths into or out of the SRAMs, and the static drop, rest on the kit's typical-only SRAM views and on estimated macro powers, so they are estimates (Integration notes, Limits to know). The drop was computed at TT only.
 - The L2 fill inputs still carry hold cells from the flow's 20 ps hold margin at data endpoints. Hold at FF is +2.8 ps, at a scan hop.
-- The hand-off views were last built from release 1.0's layout (Runs, Hand-off views of release 1.0), and `make handoff` has not been run on repairs-1's. Those timing models were more optimistic than flat timing by up to 62 ps of hold at the inputs (Integration notes, Timing models against flat timing).
+- `make handoff` ran on the current layout (Runs, Hand-off views of repairs-3). Its timing models are more optimistic than flat timing by up to 47 ps of hold at the inputs, and on the earliest clock to output of `l1req_valid` the model is up to 3.4 ps later than flat timing, optimistic for hold at the L1. The integration notes still give release 1.0's arc figures and chain lengths.
 
 ## Using the repository
 
@@ -63,7 +63,7 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks of the lock, the design description, the bench, coverage and mutants, then the four-state reset check on the RTL, the induction proof of the miss table's invariants, synthesis, the same check on the synthesized netlist, the flow through detailed placement with the floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the constraints on the placed design. It prints one line per check and ends with a count of passed and failed checks.
 
-`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes 5 to 20 minutes on 8 threads, and the scripts a few more. Give it `SIGNOFF_CORES=6` (the default): the sign-off's own process peaked at 21.2 GB in closure-1, and each timing or audit session was seen at up to 4.3 GB, which six slots fit in the machine's 47 GB. In repairs-1 slack passed 25 minutes into the sign-off and DRC 48 minutes in, and the verdict came 2 hours 33 minutes in, when the two constraint audits and the router-rule check ended. Release 1.0's sign-off took 5 hours 4 minutes and closure-1's about six hours, both held up by slower audits, so start it where six hours of the machine are free. A release run is `make signoff SIGNOFF_FLAGS=--release`; every run compares its figures with `runs/signoff.csv`, which `SIGNOFF_FLAGS=--record` writes in a run of its own. After a change that moves those figures, renew them with `signoff run signoff/srlu.toml --record --only` and the checks that give them, and commit the file, or the record check fails. `make -n signoff` prints the sign-off's command without running it.
+`make signoff` rebuilds the level from a clean checkout to GDS, runs the project's own scripts (layout reports, scan chain report and shift simulation, four-state checks) and then the whole sign-off, `signoff run signoff/srlu.toml`. On this machine the build to GDS takes 5 to 20 minutes on 8 threads, and the scripts a few more. Give it `SIGNOFF_CORES=6` (the default): the sign-off's own process peaked at 21.2 GB in closure-1, and each timing or audit session was seen at up to 4.3 GB, which six slots fit in the machine's 47 GB. In repairs-1 slack passed 25 minutes into the sign-off and DRC 48 minutes in, and the verdict came 2 hours 33 minutes in, when the two constraint audits and the router-rule check ended. In repairs-3 the audits alone took 3 hours 47 minutes and 4 hours 8 minutes, and release 1.0's sign-off took 5 hours 4 minutes, so start it where six hours of the machine are free. A release run is `make signoff SIGNOFF_FLAGS=--release`; every run compares its figures with `runs/signoff.csv`, which `SIGNOFF_FLAGS=--record` writes in a run of its own. After a change that moves those figures, renew them with `signoff run signoff/srlu.toml --record --only` and the checks that give them, and commit the file, or the record check fails. `make -n signoff` prints the sign-off's command without running it.
 
 | Command | What it does |
 |---|---|
