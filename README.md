@@ -48,7 +48,7 @@ Every figure is from repairs-1, the whole run of commit 8761503 above, and from 
 
 Closed by repairs-1: every check of the sign-off that judges the design, and every target in the table above but the verdict. Open:
 
-- The verdict. Repairs-1 failed only its record check, on figures that moved with the design, and the record has been renewed since. Repairs-3 passed 27 checks, all that printed, and was stopped by hand while the router-rule check ran; routing, goals and record have no result on this layout. A whole run of the current commit must still print SIGNOFF PASS, and it needs about five and a half hours from the sign-off's start (Runs, Repairs-3).
+- The verdict. Repairs-1 failed only its record check, on figures that moved with the design, and the record has been renewed since. Repairs-3 passed 26 checks, all that printed, and was stopped by hand while the router-rule check ran; routing, goals and record have no result on this layout. A whole run of the current commit must still print SIGNOFF PASS, and it needs about five and a half hours from the sign-off's start (Runs, Repairs-3).
 - `make equivalence`, the project's own equivalence job, ended inconclusive on release 1.0's final netlist: 34,602 registers found no partner, because the tree step copies each of the 99 clock gates among its loads and most copies take their enable and clock through buffers of their own (Team tools, Equivalence). On the current final netlist (built by repairs-2 and repairs-3 to the same MD5 sum) it ended inconclusive again, with 39,264 registers unpaired. The job proves the synthesized and placed netlists, as CI does, and the final netlist's equivalence stands on the sign-off's equiv and rtl checks, which repairs-1 proved at every compare point.
 - Neither protocol model checks an entry that turns from FAULT to ERROR between a load's C3 and C6. The pipeline model has no MMU and the message model no pipeline stages, and the bench's entry hold case covers it. The pipeline's model also has no resets or tickets; the message model holds both (Protocol models).
 - Figures on paths into or out of the SRAMs, and the static drop, rest on the kit's typical-only SRAM views and on estimated macro powers, so they are estimates (Integration notes, Limits to know). The drop was computed at TT only.
