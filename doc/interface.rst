@@ -576,7 +576,6 @@ The entry is freed once it is filled or in error and no load holds it.
 The miss table sends at most one fetch every two cycles, and ``l2req_valid``
 is low for at least one cycle after each handshake. Fills and invalidates reach
 the banks in the order in which the miss table accepted them.
-``l2fill_ready`` stays low while an earlier bank update is still pending.
 
 When the miss table is full, a lane that needs a new entry stays unresolved.
 If its load waits on no other entry, it makes its next lookup pass once an
@@ -868,11 +867,12 @@ A core reset with ``mmu_rst_n`` held high has this outcome:
 - Every ticket becomes free except those whose L1 request has been handed over
   (``l1req`` handshake) and whose return has not yet been taken. Those stay
   busy across this and any further resets. When the return of such a ticket
-  arrives it is accepted and dropped, without a writeback, and the ticket is
-  free from then on. ``req_ready`` therefore stays low after the reset while
-  every ticket is still owed by the L1. Under the conditions on the
-  neighbours, every return that carries the old generation bit belongs to such
-  a ticket.
+  arrives it is accepted and dropped, without a writeback, and the ticket can
+  go to a load accepted three cycles after the return handshake, or later
+  while ``wb_ready`` is low and the return path is full. ``req_ready``
+  therefore stays low after the reset while every ticket is still owed by the
+  L1. Under the conditions on the neighbours, every return that carries the
+  old generation bit belongs to such a ticket.
 - The miss table and the residency cache are emptied, map base and map
   enable return to 0, and an invalidate not yet completed is dropped. An
   entry whose fetch has been handed over (``l2req`` handshake) and not yet
