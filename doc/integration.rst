@@ -65,14 +65,17 @@ A model holds the block's cells and wires at its corner, with the clock
 insertion inside each arc, but not the block's clock uncertainty (28 ps for
 setup and 8 ps for hold on ``core_clk``, 35 ps and 8 ps on ``mmu_clk``) or its
 on-chip derates (5% early and late on cells and wires, 10% on the macros).
-``make handoff-arcs`` sets one port of each interface beside the flat
-sign-off timing of the same port at the same corner. On the block's routed
-layout (release 1.0) the models' input setup arcs are 32 to 44 ps smaller than
-the flat figures, their input hold arcs 26 to 62 ps smaller, and their clocks
-to output 4 to 34 ps earlier, the most at SS. Time the block at the shader
-core with your own uncertainty and derates on its arcs; where you do not,
-leave these margins, and above all the hold margin at the block's inputs,
-where the models are the optimistic side.
+``make handoff-arcs`` sets one port of each interface beside the flat sign-off
+timing of the same port at the same corner. On the block's routed layout
+(repairs-4, ``make handoff-arcs``) the models' input setup arcs are 41 to 62 ps
+smaller than the flat figures, their input hold arcs 22 to 47 ps smaller, and
+their clocks to output 3 to 21 ps earlier, the most at SS. The one exception is
+the earliest clock to output of ``l1req_valid``, which the models give 1.0, 2.3
+and 3.4 ps later than flat timing at FF, TT and SS. Time the block at the
+shader core with your own uncertainty and derates on its arcs; where you do
+not, leave these margins, and above all the hold margins at the block's inputs
+and at the L1's ``l1req_valid`` input, where the models are the optimistic
+side.
 
 Metal stack
 -----------
@@ -81,7 +84,7 @@ The derivative has seven metal layers, M1 to M7, and the block uses all of
 them. Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 and M2
 carry the followpin rails, and the grid's straps take 22.1% of the M6 tracks
 and 24.4% of the M7 tracks over the core, as counted on the routed database
-(release 1.0, ``make layout-reports``); the block's own signals use the rest. No
+(repairs-4, ``make layout-reports``); the block's own signals use the rest. No
 track over the block is left free, so shader-core wires must route around it,
 never over it. The abstract obstructs M1 to M7 over the whole core except at
 the pins.
@@ -252,8 +255,8 @@ In the ``shift`` mode the tester drives both clock ports together at 10 ns with
 ``scan_en`` high and both resets high. Hold ``scan_en`` low in every other
 mode. The 16 chains run from ``scan_in[k]`` on the west end to
 ``scan_out[k]`` on the east end. Chain k covers one slice of the long axis,
-the slices in order from west to east, and holds 2,578 to 2,580 flops
-(release 1.0; 0.08% apart). In each chain the input-port registers come first,
+the slices in order from west to east, and holds 2,591 to 2,593 flops
+(repairs-4; 0.08% apart). In each chain the input-port registers come first,
 then the inner flops, then the output-port registers, each part in a
 serpentine over strips of eight rows. The hand-off's ``srlu_scan_chains.txt``
 lists every chain's flops in order from ``scan_in`` to ``scan_out``, with each
@@ -285,11 +288,11 @@ The block's static drop is computed at the typical corner (0.70 V, with the
 power of the bench's sustained workload) and with ideal supplies at those feed
 points, each bump feeding every M7 strap of its rail within 8 um of its
 centre (93 VDD and 96 VSS points). It is held within 3% of the supply on each
-rail. Release 1.0 read 2.81% on VDD (19.7 mV) and 2.74% on VSS (19.2 mV), both
+rail. Repairs-4 read 2.83% on VDD (19.8 mV) and 2.75% on VSS (19.2 mV), both
 at the status table's supply pins. The shader core's own drop from its bumps to
 the feed points adds to the block's, so the two must share the 3%, and the
-chip's distribution must keep its part within the 0.19 points (1.3 mV) on VDD
-and 0.26 points (1.8 mV) on VSS that the block leaves. The drop was not
+chip's distribution must keep its part within the 0.17 points (1.2 mV) on VDD
+and 0.25 points (1.8 mV) on VSS that the block leaves. The drop was not
 computed at the slow corner, where 3% of 0.63 V is 18.9 mV.
 
 Macros
@@ -331,29 +334,30 @@ clock power of its Liberty view, which comes to 3.0 to 6.8 mW a macro.
 Limits to know
 --------------
 
-- Release 1.0's whole sign-off printed SIGNOFF PASS, and every figure and
-  view in these notes is release 1.0's. The current commit changes the RTL
-  and the constraints, and its whole run has not yet printed SIGNOFF PASS;
-  the README gives both runs and what stays open.
+- The current design's whole run, repairs-4, printed SIGNOFF PASS, and every
+  figure and view in these notes is repairs-4's.
 - Paths through the macros and the block's static drop rest on the macros'
   typical-only views and estimated powers (Macros).
-- The sign-off's two constraint audits trace every port on its own, twice,
-  and took 3 hours 19 minutes and 3 hours 40 minutes side by side in
-  release 1.0, so the sign-off took 5 hours 4 minutes, and a whole
-  ``make signoff`` with its build 5 hours 24 minutes (closure-1's took
-  about six and a quarter hours).
+- The sign-off's two constraint audits trace every port on its own, twice.
+  They took about 1 hour 53 minutes side by side in repairs-4, whose
+  sign-off took 2 hours 24 minutes and whole ``make signoff`` with its build
+  2 hours 32 minutes, but 3 hours 47 minutes and 4 hours 8 minutes in
+  repairs-3, whose sign-off had other runs beside it, so leave six hours for
+  a whole run.
 - DRC ran on 198 of the die's 986 windows, which the sign-off draws, and
-  198,431 markers in 13 rules that the kit's stock blocks break too were not
+  193,179 markers in 14 rules that the kit's stock blocks break too were not
   judged. The kit has no LVS deck, so LVS traced the layout's metal and vias
   to the cells' pins and extracted no device, and it has no antenna rules.
-- The final netlist's equivalence to the RTL leaves 27 of its 129,381
-  compare points to 20,000 cycles of random simulation.
+- The sign-off proved the final netlist equal to the synthesized netlist and
+  to the RTL at every compare point, but only with ``scan_en`` at 0 and
+  without the ``scan_out`` bits; the chains rest on the project's shift
+  simulation, which flushed all 16.
 
 Status
 ------
 
-Release 1.0 is commit 0613328. Its hand-off views were built by ``make
-handoff`` from the routed database of its own whole sign-off run, which
-printed SIGNOFF PASS. The current commit has no hand-off views yet. The
-README's table gives every target against its figure and the run that gave
-it.
+The current design is that of commit 8761503 (RTL and constraints), signed
+off by repairs-4, the whole run of commit ce88306. Its hand-off views were
+built by ``make handoff`` from repairs-4's routed database, after its sign-off
+printed SIGNOFF PASS. The README's table gives every target against its
+figure and the run that gave it.
