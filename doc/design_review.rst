@@ -45,8 +45,8 @@ Findings
        replay through the queue. The hit path is a single-pass load, and
        ``hit_latency_cycles`` is measured on those.
      - Bench run ``test=review`` (two loads of one warp, the first touching
-       two words in one bank), which passes. Placed timing of C1 and C2, which
-       is not closed yet.
+       two words in one bank), which passes. Timing of C1 and C2, met in
+       repairs-4's sign-off (slack, 36 of 36).
    * - 3
      - A fill into way 1 overwrites way 0, because the bank macros have no
        write mask. Reusing the row read at lookup would undo a later
@@ -111,7 +111,7 @@ Findings
        as fault. Findings 16 and 17 add to this.
      - Bench runs ``test=core_reset`` and ``test=mmu_reset``, each with a
        transfer waiting on every port as the reset ends, which pass. The
-       sign-off crossings check, which has not run yet.
+       sign-off crossings check, which passed 5 of 5 in repairs-4.
    * - 9
      - After a core reset alone, a ticket and a miss table entry are reused,
        and the L1 return, fill or MMU reply to a request made before the reset
@@ -149,8 +149,8 @@ Findings
      - The rule stands, because the L1 return to L1 request pair leaves
        19.5 ps and the L1 return to writeback pair 64.5 ps. The figures were
        corrected.
-     - Port timing at the slow corner in the placed runs. Placed timing is
-       not closed yet.
+     - Port timing at the slow corner, met in repairs-4's sign-off (slack,
+       36 of 36, with every port against its budget).
 
 Recomputed without a fault
 --------------------------
